@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass
 
-from gf2 import BLOCK, BLOCK_MASK, Generator, invert, multiply, rotate
+from gf2 import BLOCK, Generator, invert, multiply, rotate
 
 BLOCK_ROWS = 16
 BLOCK_COLUMNS = 144
