@@ -1,0 +1,78 @@
+# Small procs shared by the stages
+
+proc build_file {name} {
+  return [file join $::build_dir $name]
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc apply_routing_layers {} {
+  set top $::routing_top_layer($::level)
+  set_routing_layers -signal $::routing_bottom_layer-$top -clock $::clock_bottom_layer-$top
+  puts "routing layers: signal $::routing_bottom_layer-$top, clock $::clock_bottom_layer-$top"
+}
+
+# Instances of a master whose name matches a pattern
+proc find_instances {master_name name_pattern} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    if {[regexp -- $name_pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Exactly one instance, or stop the stage
+proc find_instance {master_name name_pattern} {
+  set found [find_instances $master_name $name_pattern]
+  if {[llength $found] != 1} {
+    error "expected one $master_name matching $name_pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc count_cells {stage} {
+  set standard 0
+  set macros 0
+  set flops 0
+  set scan 0
+  set taps 0
+  set area 0.0
+  set macro_area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      incr macros
+      set macro_area [expr {$macro_area + $size}]
+      continue
+    }
+    if {[string match TAPCELL* $name]} {
+      incr taps
+      continue
+    }
+    incr standard
+    set area [expr {$area + $size}]
+    if {[string match SDF* $name]} {
+      incr scan
+    } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $name]} {
+      incr flops
+    }
+  }
+  puts [format "cells %s: standard %d (%.1f um2), scan flops %d, other flops %d, macros %d (%.1f um2), taps %d" \
+    $stage $standard $area $scan $flops $macros $macro_area $taps]
+  return [list $standard $area $macro_area]
+}
+
+proc save_stage {name} {
+  write_db [build_file $name.odb]
+  write_def [build_file $name.def]
+  puts "saved [build_file $name.odb] and [build_file $name.def]"
+}

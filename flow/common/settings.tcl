@@ -1,0 +1,26 @@
+# Settings shared by both levels
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD)
+
+# Routing layers by level
+set routing_bottom_layer M2
+set clock_bottom_layer M4
+set routing_top_layer(enc_part) M6
+set routing_top_layer(enc_top) M7
+
+# Pin layers by level
+set pin_vertical_layers(enc_part) {M3 M5}
+set pin_horizontal_layers(enc_part) {M4}
+set pin_vertical_layers(enc_top) {M5 M7}
+set pin_horizontal_layers(enc_top) {M4 M6}
+
+# Supply straps that join the levels. The partition's M6 straps are its
+# supply pins, and the top's M7 straps cross them at this pitch per net,
+# which fixes the partition's feed points.
+set partition_m6_strap_pitch 5.4
+set top_m7_strap_pitch 10.8
+
+# Macro keep-outs
+set macro_halo 2.0
+set narrow_channel 6.0
