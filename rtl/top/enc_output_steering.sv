@@ -1,0 +1,56 @@
+// Output steering for one partition
+
+module enc_output_steering (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        out_valid,
+  output logic        out_ready,
+  input  logic [63:0] out_data,
+  input  logic        out_channel,
+  input  logic        out_last,
+
+  output logic        even_valid,
+  input  logic        even_ready,
+  output logic [63:0] even_data,
+  output logic        even_last,
+
+  output logic        odd_valid,
+  input  logic        odd_ready,
+  output logic [63:0] odd_data,
+  output logic        odd_last
+);
+
+  logic even_slice_ready;
+  logic odd_slice_ready;
+
+  // Stall on the addressed channel only
+  assign out_ready = out_channel ? odd_slice_ready : even_slice_ready;
+
+  enc_skid_buffer #(
+    .WIDTH(65)
+  ) u_even_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (out_valid & ~out_channel),
+    .in_ready  (even_slice_ready),
+    .in_data   ({out_last, out_data}),
+    .out_valid (even_valid),
+    .out_ready (even_ready),
+    .out_data  ({even_last, even_data})
+  );
+
+  enc_skid_buffer #(
+    .WIDTH(65)
+  ) u_odd_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (out_valid & out_channel),
+    .in_ready  (odd_slice_ready),
+    .in_data   ({out_last, out_data}),
+    .out_valid (odd_valid),
+    .out_ready (odd_ready),
+    .out_data  ({odd_last, odd_data})
+  );
+
+endmodule
