@@ -1,0 +1,165 @@
+==========================
+Karaka-ENC design review
+==========================
+
+The plan was reviewed before design work by three reviews that worked from
+the customer's requirements and the plan alone. Each hunted one class of
+failure across the whole design: ordinary operation, then limits, errors and
+mode changes, then budgets. A review reported a fault only when it could show
+it with a worked case. The plan was fixed as the table gives, and every fix
+appears in the Karaka-ENC specification. Cases 16 to 18 also hold for the
+plan and were fixed with the others. Bench runs are named by their ``test``
+plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 35 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Back-to-back codewords on one stream. Intake needs 257 cycles a
+       codeword and the output 288, so intake ran ahead, pass 2 waited for
+       the single parity register, and from the ninth codeword the first
+       parity beat left at L+559.
+     - serious
+     - Intake accepts a payload beat only while fewer than 96 payload beats
+       are unsent, which paces it by the output. Parity latency is measured
+       on every codeword of every run, not only on codewords that find the
+       output idle.
+     - test=virus_workload (interval and latency), parity latency of every
+       run
+   * - 2
+     - Channel pattern A, A, B. The channel bit lived in the context, which
+       is freed when pass 2 ends, so parity beats still leaving were steered
+       to the next codeword's channel.
+     - serious
+     - A channel-tag queue, written at a codeword's first beat and read
+       until its last output beat.
+     - test=channels
+   * - 3
+     - Power workload. Back-to-back codewords read the gap SRAMs 64 cycles
+       in 288, so a named hot spot switched at 22% of the required rate.
+     - serious
+     - A gap-read stress bit, set through the TAP, keeps the four gap SRAMs
+       read every cycle. The power workload sets it.
+     - test=virus_workload, the ir check of the partition at its activity
+   * - 4
+     - IR budget at about 25 mA a bump. The first split gave the top 1.6%,
+       while a known top-level drop scaled to this power density came to
+       2.8%.
+     - serious
+     - Shares of 0.4% for the partition and 2.0% for the top at 1.0 times
+       virus power, dense M8 and M9 straps, M7 straps on every partition
+       pin, multi-cut vias, and a drop estimate before the grid is fixed.
+     - the floorplan-stage IR estimate, the ir check of each level
+   * - 5
+     - BIST started from the TAP in mid-traffic overwrote the payload buffer
+       and the tables, sent March data as payload, and later codewords left
+       with zero parity. Unloaded tables at power-up did the same.
+     - serious
+     - The collar takes the SRAMs only after the partition has drained. A
+       configuration-valid bit, cleared by reset and BIST and set by a
+       commit, makes codewords without it be dropped and flagged.
+     - test=bist_traffic, test=bist
+   * - 6
+     - ``rst_n`` alone in mid-March left the TCK-side request set, so a new
+       March started over the reloaded tables or done never rose.
+       ``trst_n`` alone could abort a March and hand back half-written
+       SRAMs.
+     - serious
+     - The clk side starts only on a new request and takes the current level
+       as its copy after ``rst_n``. Status crosses as levels with served.
+       A running March finishes after ``trst_n``.
+     - test=reset_tap
+   * - 7
+     - A registered ready stayed high after ``rst_n`` fell, and stages with
+       shorter reset pipelines raised ready early on release, so ports
+       accepted beats in reset.
+     - serious
+     - Every handshake output is gated by the reset synchronizer, which
+       asserts at once. The read-return pipe empties in three cycles, a
+       floor on the reset length.
+     - test=reset_traffic
+   * - 8
+     - ``rst_n`` alone with a stream mid-frame and the host not reset. The
+       next payload beat was parsed as a header and payload was written into
+       a table. A column-table frame past word 127 wrapped onto column 0.
+     - serious
+     - The header has a marker, spare kind codes, a beat count and a parity
+       bit. A failed check, unknown target, range past the end or count
+       mismatch discards through last and sets a sticky error.
+     - test=reset_traffic, test=malformed
+   * - 9
+     - BIST done rose at the last issue, about seven cycles before the last
+       compare returned, so a fault at the last address was missed.
+     - minor
+     - Done rises after every partition's last compare has returned.
+     - test=bist_fault
+   * - 10
+     - Reading the column table one column ahead fetched column 0 at the end
+       of the previous codeword, before a configuration write to it.
+     - minor
+     - A column's word is read when its first beat is accepted.
+     - test=config
+   * - 11
+     - Both contexts are idle at power-up, so their closed clock gates kept
+       the rows from ever seeing the synchronous reset.
+     - minor
+     - The gates open while reset is asserted, and rows are cleared at
+       allocation.
+     - the four-state reset simulation of each netlist, test=random
+   * - 12
+     - The D shift registers had no reader, because D enters only phi^-1,
+       which is loaded inverted.
+     - minor
+     - D is left out of the hardware and kept in the reference model.
+     - the syndrome check H c = 0 of every run, which includes D
+   * - 13
+     - A configuration frame waits for the parity phase, so the output idles
+       for about 55 cycles at the rated input rate.
+     - minor
+     - None. Configuration frames fall between codeword streams, outside
+       sustained throughput, and the specification states the cost.
+     - test=config (no corruption while a frame waits)
+   * - 14
+     - The partition size was understated. About 7,700 flops and some 6,400
+       hold buffers on the SRAM inputs give about 215 x 107 um at 62%.
+     - minor
+     - The partition is sized from the first synthesis.
+     - the utilization check of the placed partition
+   * - 15
+     - Edge register slices lie 130 to 600 um from the clock root, and cells
+       speed up more than wire at FF, so port-register arrival had no margin
+       across corners.
+     - minor
+     - Length-matched branches padded with wire, not delay cells.
+     - the clocks check at SS and FF
+   * - 16
+     - ``trst_n`` alone reset a toggle request while its clk-side copy
+       stayed, so the clk side saw a change and started an unrequested March
+       over the loaded tables.
+     - serious
+     - The request is a level. The clk side starts only on a synchronized
+       0-to-1 change, and the TCK side clears the level once served, so a
+       ``trst_n`` can only withdraw a request.
+     - test=reset_tap
+   * - 17
+     - A codeword frame that ends early could not be discarded after its
+       beats had left for the partition, so the stream hung or the next
+       codeword was corrupted.
+     - serious
+     - The decoder pads an early codeword with zero beats to 256 and cuts a
+       late one at 256, and sets the frame-error bit.
+     - test=malformed
+   * - 18
+     - A commit validated tables that were only partly loaded, for example
+       after the decoder dropped the gap-matrix frame.
+     - serious
+     - The first table write clears configuration-valid, and a commit sets it
+       only when its count equals the beats written since the previous
+       commit.
+     - test=config
