@@ -324,11 +324,14 @@ Ingest
 ------
 
 The ingest path has a register at least every 250 um of spine, which keeps
-each stage's wire and its skid logic within one cycle. The partitions' inner edges
-lie about 120, 350, 570 and 800 um from the west edge, so streams to the
-eastern columns pass through more skid stages. Each stage registers its
-ready, which keeps every ready path within one stage. With no stall, each
-stream adds a fixed number of cycles between ``in<k>_`` and the partition.
+each stage's wire and its skid logic within one cycle. The partition centres
+lie about 135, 360, 590 and 815 um from the west edge, so a stream whose
+partition is in column c (0 to 3, c = k mod 4) passes the west slice and c
+spine stages. The frame decoder adds an input stage and an output stage
+beside the partition. Every stage is a skid buffer with registered ready, so
+every ready path stays within one stage. With no stall a beat reaches the
+partition c + 3 cycles after ``in<k>_`` accepts it, and a partition's beat
+reaches its channel port one cycle after ``out_`` sends it.
 
 Frame decoder
 -------------
@@ -450,9 +453,10 @@ everything that the reset has to clear, and all units must be in reset
 together for long enough. The reset pipeline delays assertion and release by
 the same number of stages, so every unit sees a reset about as long as
 ``rst_n`` itself. Units at different depths of the pipeline are in reset
-together for the length of ``rst_n`` less the difference in depth, which the
-design keeps at 8 stages or fewer. The longest clearing need within that
-common window is 3 cycles.
+together for the length of ``rst_n`` less the difference in depth. The top's
+pipeline has three stages to every unit, and the difference in depth between
+any two units, partitions included, must stay at 8 stages or fewer. The
+longest clearing need within the common window is 5 cycles.
 
 =========================================================  ======
 Item to clear                                              Cycles
@@ -460,14 +464,18 @@ Item to clear                                              Cycles
 alignment of the asynchronous assertion to clk             1
 spread of the reset pipeline between units                 8
 context clock gates (latch phase, then one gated edge)     2
-clk-side copy of the BIST request (two flops, the copy)    3
+clk-side copy of the BIST request                          5
 read-return valid stages with ``rr_in_valid`` low          3
-required, 1 + 8 + 3                                        12
+required, 1 + 8 + 5                                        14
 =========================================================  ======
 
-16 cycles leave 4 cycles of margin over the 12 required. After ``rst_n``
-rises, the synchronizer release and the pipeline take up to 10 cycles, so
-every port accepts within 16 cycles.
+The clk-side copy of the request passes two synchronizer flops at the east
+edge and two stages without reset to the sequencer at the centre, then the
+copy register. These carry the true level during reset, so that the copy
+holds it when the sequencer leaves reset. 16 cycles leave 2 cycles of margin
+over the 14 required. After ``rst_n`` rises, the synchronizer release and
+the pipeline take 5 cycles at the top, so every port accepts well within 16
+cycles.
 
 ``trst_n`` must be low for at least 2 tck cycles. The TAP controller,
 instruction register and BIST_CONTROL reset at once. The TCK side's
@@ -515,8 +523,9 @@ and any figure that rests on them is an estimate.
 ``tck`` is asynchronous to ``clk`` and ``scan_clk``. Every crossing passes
 through a two-flop synchronizer (``enc_sync``). The path into each
 synchronizer is bounded to 680 ps with clock latency ignored, and its hold
-check is removed. The asynchronous inputs ``rst_n`` and ``trst_n`` are
-bounded in the same way. No clock group is declared between the clocks,
+check is removed. The asynchronous inputs are bounded in the same way,
+``rst_n`` to 680 ps into its synchronizer and ``trst_n`` to 4 ns (a tenth of
+the tck period) into the TAP registers. No clock group is declared between the clocks,
 because a group would leave these paths unbounded.
 
 The top's ingest and channel ports are budgeted in modes func and bist from

@@ -1,0 +1,16 @@
+=================
+Karaka-ENC design
+=================
+
+Karaka-ENC is the write-path QC-LDPC encoder of an SSD controller, built in
+ASAP7 as eight hardened encoder partitions under one top level. Its documents
+are:
+
+* Karaka-ENC specification, the design with its budgets, floorplan, clocking
+  and power.
+* Karaka-ENC interface, the ports, frames, registers and the outcome of every
+  collision, enough to verify from.
+* Karaka-ENC integration notes, the hand-off views and how to connect, load
+  and test the block.
+* Karaka-ENC design review, the failing cases found in the plan, their fixes
+  and the runs that cover them.
