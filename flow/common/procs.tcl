@@ -76,3 +76,31 @@ proc save_stage {name} {
   write_def [build_file $name.def]
   puts "saved [build_file $name.odb] and [build_file $name.def]"
 }
+
+# The level's func-mode SDC, or a scratch one in the build folder
+proc func_sdc {} {
+  set found [glob -nocomplain constraints/$::level/*func*.sdc]
+  if {[llength $found] > 1} {
+    error "several func SDC files: $found"
+  }
+  if {[llength $found] == 1} {
+    return [lindex $found 0]
+  }
+  set scratch [build_file func.sdc]
+  if {![file exists $scratch]} {
+    error "no func SDC under constraints/$::level and no $scratch"
+  }
+  puts "WARNING: no func SDC under constraints/$::level, timing with $scratch"
+  return $scratch
+}
+
+# Derate 5% on every path and 10% on the SRAMs, whose views are typical only
+proc set_ocv_derates {} {
+  set_timing_derate -late 1.05
+  set_timing_derate -early 0.95
+  foreach master $::sram_masters {
+    set cells [get_lib_cells */$master]
+    set_timing_derate -late -cell_delay 1.10 $cells
+    set_timing_derate -early -cell_delay 0.90 $cells
+  }
+}
