@@ -4,8 +4,8 @@ Karaka-ENC design review
 
 The plan was reviewed before design work by three reviews that worked from
 the customer's requirements and the plan alone. Each hunted one class of
-failure across the whole design: ordinary operation, then limits, errors and
-mode changes, then budgets. A review reported a fault only when it could show
+failure across the whole design. The first took ordinary operation, the
+second limits, errors and mode changes, and the third the budgets. A review reported a fault only when it could show
 it with a worked case. The plan was fixed as the table gives, and every fix
 appears in the Karaka-ENC specification. Cases 16 to 18 also hold for the
 plan and were fixed with the others. Bench runs are named by their ``test``
@@ -94,8 +94,9 @@ plusarg.
        mismatch discards through last and sets a sticky error.
      - test=reset_traffic, test=malformed
    * - 9
-     - BIST done rose at the last issue, about seven cycles before the last
-       compare returned, so a fault at the last address was missed.
+     - BIST done rose when the last command was sent, about seven cycles
+       before the last compare returned, so a fault at the last address was
+       missed.
      - minor
      - Done rises after every partition's last compare has returned.
      - test=bist_fault

@@ -20,8 +20,8 @@ design behind them, its budgets, floorplan, clocking and power.
 Targets
 =======
 
-These are the specification's limits. Each is checked at both levels unless
-the table says otherwise.
+These are the specification's limits. Timing, IR drop, skew and the SLVT
+share are checked at each level, and throughput and latency by the testbench.
 
 =====================  ======================================================
 Target                 Limit
@@ -188,14 +188,15 @@ Step                                                Cycles
 L to the last accumulation                          4
 pass 1, rows 0 to 13                                14
 E y(13) folded, g final                             2
-64 gap reads (the first issued one cycle early),    66
-then the AND and tree stages
+64 gap reads, then the AND and tree stages          66
 pass 2 row 13, parity register loaded               2
 first parity beat valid at the output               2
 total                                               90
 ==================================================  ======
 
-Pass 2 rows 0 to 12 need only p1(0), which the first 32 gap reads give, so
+The first gap read is issued one cycle before g is final, so that the reads
+and the tree stages take 66 cycles in all. Pass 2 rows 0 to 12 need only
+p1(0), which the first 32 gap reads give, so
 they run during reads 32 to 63 and cost no cycles of their own. Row 13 needs
 p1(1) and follows the last read. The parity register is loaded 88 cycles after
 L, which leaves 11 cycles to the limit of 101.
@@ -305,10 +306,10 @@ Unit                Function
 ingest              a register slice at the west edge for each stream, then
                     skid stages along the spine to the partition, with ready
                     registered at every stage
-frame decoder       one a stream, beside its partition, checks and parses the
+frame decoder       one per stream, beside its partition, checks and parses the
                     header and passes codeword beats to ``in_`` and
                     configuration beats to ``cfg_``
-output steering     one a partition, in the edge strip, sends each beat to
+output steering     one per partition, in the edge strip, sends each beat to
                     channel 2p or 2p+1 through a register slice at the die
                     edge
 read-return pipe    exactly three register stages, near the west edge, at the
@@ -373,9 +374,9 @@ pins.
 The read-return pipe has exactly three register stages, at the west edge, at
 the middle of the spine and at the east edge. The stages are about 475 um
 apart, the longest single-cycle wires of the block, and are buffered on M4
-and M6. Its data
-stages load only when valid is high. The pipe has no reset, which saves 960
-reset connections on a bus that needs none. Its valid stages empty after
+and M6. The data stages load only when valid is high. The pipe has no reset,
+which saves 960 reset connections on a bus that needs none. Its valid stages
+empty after
 three cycles of ``rr_in_valid`` low, and ``rr_out_valid`` is gated by the
 reset synchronizer.
 
@@ -400,7 +401,7 @@ pipelined command bus to the eight collars::
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
-That is ten operations per address, 2,560 commands at one a cycle, about
+That is ten operations per address, 2,560 commands at one per cycle, about
 1.8 us at 1.47 GHz after the drain. The last command is marked. The sequencer
 sets done only after every partition has raised ``bist_done``, which each
 does after the compare of the last command has returned, so no fail can
@@ -524,9 +525,9 @@ and any figure that rests on them is an estimate.
 through a two-flop synchronizer (``enc_sync``). The path into each
 synchronizer is bounded to 680 ps with clock latency ignored, and its hold
 check is removed. The asynchronous inputs are bounded in the same way,
-``rst_n`` to 680 ps into its synchronizer and ``trst_n`` to 4 ns (a tenth of
-the tck period) into the TAP registers. No clock group is declared between the clocks,
-because a group would leave these paths unbounded.
+``rst_n`` to 680 ps into its synchronizer and ``trst_n`` to 4 ns (a tenth
+of the tck period) into the TAP registers. No clock group is declared between
+the clocks, because a group would leave these paths unbounded.
 
 The top's ingest and channel ports are budgeted in modes func and bist from
 the mean clock arrival at the port registers. The partition ports have 272 ps
@@ -547,7 +548,7 @@ Floorplan
 
 .. note::
 
-   The sizes in this section come from the plan's cell estimate. They are
+   The sizes in this section come from the estimated cell counts. They are
    re-derived from the synthesized cell counts of each level once the first
    synthesis is available, and the floorplan scripts take the core size from
    the synthesized area.
@@ -683,11 +684,11 @@ that carries codewords reports its worst parity latency.
 =================  ============================================================
 Run                Covers
 =================  ============================================================
-virus_workload     power workload: all eight streams back to back, payload
-                   complemented every beat, gap stress set, read-return bus
-                   toggling every bit, every channel ready. Reports the
-                   interval at a partition's output and gives the activity
-                   for IR.
+virus_workload     the power workload, with all eight streams back to back,
+                   payload complemented every beat, gap stress set, the
+                   read-return bus toggling every bit and every channel
+                   ready. It reports the interval at a partition's output
+                   and gives the activity for IR.
 channels           channel patterns A, A, B and alternating, with random input
                    and output stalls, checked per channel
 config             reload with code B, a column-0 rewrite just before a
