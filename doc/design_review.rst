@@ -2,14 +2,14 @@
 Karaka-ENC design review
 ==========================
 
-The plan was reviewed before design work by three reviews that worked from
-the customer's requirements and the plan alone. Each hunted one class of
-failure across the whole design. The first took ordinary operation, the
-second limits, errors and mode changes, and the third the budgets. A review reported a fault only when it could show
-it with a worked case. The plan was fixed as the table gives, and every fix
-appears in the Karaka-ENC specification. Cases 16 to 18 also hold for the
-plan and were fixed with the others. Bench runs are named by their ``test``
-plusarg.
+The plan was reviewed before design work by three reviews that worked from the
+customer's requirements and the plan alone. Each hunted one class of failure
+across the whole design. The first took ordinary operation, the second limits,
+errors and mode changes, and the third the budgets. A review reported a fault
+only when it could show it with a worked case. The plan was fixed as the table
+gives, and every fix appears in the Karaka-ENC specification. Cases 16 to 18
+also hold for the plan and were fixed with the others. Bench runs are named by
+their ``test`` plusarg.
 
 .. list-table::
    :header-rows: 1
