@@ -403,9 +403,10 @@ The request is a level in the ``tck`` domain. The clk side synchronizes it
 and starts a March only on a change from 0 to 1 of its synchronized copy and
 only while no March is running. When it starts, it raises the level *served*,
 and the TCK side then clears bit 0. The clk side lowers served when it sees
-the request at 0 again. Write bit 0 to 1 only while STATUS shows served and
-running both at 0. A 0-to-1 change that arrives while a March runs is ignored,
-and bit 0 then stays at 1 until you write it to 0.
+the request at 0 again. Write bit 0 to 1 only while STATUS shows served at
+0, because a write that meets the clearing of an earlier request is lost. A
+request written while a March runs is held, and it starts exactly one further
+March when the running one has finished.
 
 The gap-stress bit reaches every partition's ``gap_stress`` through a
 synchronizer and pipeline registers, a few clk cycles after Update-DR.
@@ -461,9 +462,10 @@ whatever ``tck`` does.
 the codewords in flight, clears configuration-valid, the frame-error and
 discard bits and the BIST status, and aborts a running March. It does not
 touch the TAP. The SRAMs keep their contents. A BIST request that has not
-been served when ``rst_n`` falls is not served afterwards, because the clk
-side takes the synchronized level as its copy without starting, so write bit
-0 of BIST_CONTROL to 0 before you request again.
+been served when ``rst_n`` falls starts no March, because the clk side takes
+the synchronized level as its copy without starting. Read BIST_CONTROL
+afterwards, and if bit 0 is still 1, write it to 0 before you request
+again.
 
 ``trst_n`` alone resets the TAP controller, selects IDCODE and clears
 BIST_CONTROL, which withdraws a request that has not been served and turns
