@@ -1,0 +1,139 @@
+// Configuration
+module enc_config (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              cfg_valid,
+  output logic              cfg_ready,
+  input  logic [1:0]        cfg_target,
+  input  logic [9:0]        cfg_address,
+  input  logic [63:0]       cfg_data,
+  input  logic              allowed,
+  input  logic              bist_granted,
+
+  output logic              column_write,
+  output logic [6:0]        column_address,
+  output logic [63:0]       column_data,
+  output logic [3:0]        gap_write,
+  output logic [5:0]        gap_address,
+  output logic [255:0]      gap_data,
+
+  output logic [13:1][6:0]  t_shift,
+  output logic [13:0]       b0_valid,
+  output logic [13:0][6:0]  b0_shift,
+  output logic              b1_valid,
+  output logic [6:0]        b1_shift,
+  output logic [1:0]        e_valid,
+  output logic [1:0][6:0]   e_shift,
+
+  output logic              config_valid,
+  output logic              commit_mismatch,
+  output logic              pending
+);
+
+  localparam logic [1:0] TARGET_COLUMN = 2'd0;
+  localparam logic [1:0] TARGET_GAP    = 2'd1;
+  localparam logic [1:0] TARGET_SHIFT  = 2'd2;
+  localparam logic [1:0] TARGET_COMMIT = 2'd3;
+
+  logic [1:0]       target;
+  logic [9:0]       address;
+  logic [63:0]      data;
+  logic [2:0][63:0] gap_stage;
+  logic [15:0]      beat_count;
+  logic             table_write;
+  logic             commit;
+  logic [3:0]       row;
+
+  assign cfg_ready = rst_n && allowed;
+
+  // Register each accepted beat, and apply it the cycle after
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pending <= 1'b0;
+    else
+      pending <= cfg_valid && cfg_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_valid && cfg_ready) begin
+      target <= cfg_target;
+      address <= cfg_address;
+      data <= cfg_data;
+    end
+  end
+
+  assign table_write = pending && target != TARGET_COMMIT;
+  assign commit = pending && target == TARGET_COMMIT;
+
+  // Column table
+  assign column_write = pending && target == TARGET_COLUMN;
+  assign column_address = address[6:0];
+  assign column_data = data;
+
+  // Gap matrix, one row from four beats
+  always_ff @(posedge clk) begin
+    if (pending && target == TARGET_GAP && address[1:0] != 2'd3)
+      gap_stage[address[1:0]] <= data;
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_gap
+    assign gap_write[m] = pending && target == TARGET_GAP && address[1:0] == 2'd3 && address[3:2] == 2'(m);
+  end
+
+  assign gap_address = address[9:4];
+  assign gap_data = {data, gap_stage[2], gap_stage[1], gap_stage[0]};
+
+  // Shift registers
+  assign row = address[3:0];
+
+  for (genvar i = 1; i < 14; i++) begin : g_t
+    always_ff @(posedge clk) begin
+      if (pending && target == TARGET_SHIFT && row == 4'(i))
+        t_shift[i] <= data[6:0];
+    end
+  end
+
+  for (genvar i = 0; i < 14; i++) begin : g_b0
+    always_ff @(posedge clk) begin
+      if (pending && target == TARGET_SHIFT && row == 4'(i)) begin
+        b0_valid[i] <= data[15];
+        b0_shift[i] <= data[22:16];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending && target == TARGET_SHIFT && row == 4'd13) begin
+      b1_valid <= data[31];
+      b1_shift <= data[38:32];
+    end
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_e
+    always_ff @(posedge clk) begin
+      if (pending && target == TARGET_SHIFT && row == 4'(14 + j)) begin
+        e_valid[j] <= data[15];
+        e_shift[j] <= data[22:16];
+      end
+    end
+  end
+
+  // Count table beats, and commit
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_granted || commit)
+      beat_count <= 16'd0;
+    else if (table_write)
+      beat_count <= beat_count + 16'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_granted || table_write)
+      config_valid <= 1'b0;
+    else if (commit)
+      config_valid <= data[15:0] == beat_count;
+  end
+
+  assign commit_mismatch = commit && data[15:0] != beat_count;
+
+endmodule

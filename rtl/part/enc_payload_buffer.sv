@@ -1,0 +1,92 @@
+// Payload buffer
+module enc_payload_buffer (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              write_valid,
+  input  logic [63:0]       write_data,
+  input  logic              read_request,
+  output logic              readable,
+  output logic [63:0]       read_data,
+
+  output logic [1:0]        sram_chip_enable,
+  output logic [1:0]        sram_write_enable,
+  output logic [1:0][7:0]   sram_address,
+  output logic [1:0][63:0]  sram_write_data,
+  input  logic [1:0][63:0]  sram_read_data
+);
+
+  logic [8:0]  write_pointer;
+  logic [8:0]  commit_pointer;
+  logic [8:0]  read_pointer;
+  logic        staged;
+  logic [8:0]  staged_address;
+  logic [63:0] staged_data;
+  logic        read_bank;
+  logic        staged_commit;
+  logic        direct_commit;
+  logic        read_bank_q;
+
+  // Reads come first, and the staged write goes on the bank that was read last cycle
+  assign staged_commit = staged && !(read_request && read_pointer[0] == staged_address[0]);
+  assign direct_commit = write_valid && !(read_request && read_pointer[0] == write_pointer[0]) && !(staged_commit && staged_address[0] == write_pointer[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      staged <= 1'b0;
+    else if (write_valid && !direct_commit)
+      staged <= 1'b1;
+    else if (staged_commit)
+      staged <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid && !direct_commit) begin
+      staged_address <= write_pointer;
+      staged_data <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 9'd0;
+      commit_pointer <= 9'd0;
+      read_pointer <= 9'd0;
+    end else begin
+      if (write_valid)
+        write_pointer <= write_pointer + 9'd1;
+      commit_pointer <= commit_pointer + {8'd0, staged_commit} + {8'd0, direct_commit};
+      if (read_request)
+        read_pointer <= read_pointer + 9'd1;
+    end
+  end
+
+  assign readable = read_pointer != commit_pointer;
+
+  // Drive both banks
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic staged_here;
+    logic direct_here;
+    logic read_here;
+
+    assign staged_here = staged_commit && staged_address[0] == 1'(b);
+    assign direct_here = direct_commit && write_pointer[0] == 1'(b);
+    assign read_here = read_request && read_pointer[0] == 1'(b);
+
+    assign sram_chip_enable[b] = staged_here || direct_here || read_here;
+    assign sram_write_enable[b] = staged_here || direct_here;
+    assign sram_address[b] = staged_here ? staged_address[8:1] : (direct_here ? write_pointer[8:1] : read_pointer[8:1]);
+    assign sram_write_data[b] = staged_here ? staged_data : write_data;
+  end
+
+  // Select the bank read last cycle
+  assign read_bank = read_pointer[0];
+
+  always_ff @(posedge clk) begin
+    if (read_request)
+      read_bank_q <= read_bank;
+  end
+
+  assign read_data = sram_read_data[read_bank_q];
+
+endmodule
