@@ -1,0 +1,46 @@
+# Top settings
+
+# Partition views
+if {[info exists ::env(PART_VIEWS)]} {
+  set part_views $::env(PART_VIEWS)
+} else {
+  set part_views build/enc_part
+}
+set part_lef $part_views/enc_part.lef
+set part_lib $part_views/enc_part_SS.lib
+
+# Constraints of the func mode
+if {[info exists ::env(SDC)]} {
+  set sdc_file $::env(SDC)
+} else {
+  set sdc_file constraints/enc_top/func.sdc
+}
+
+# Floorplan, in whole sites (0.054 um) and rows (0.27 um)
+# The west column turns 857 ingest and read-return pins into the spine,
+# which needs about 13 um of vertical tracks on M3, M5 and M7 at full use,
+# so 24 um leaves room for the edge registers. The east column matches it
+# for rr_out, the test access port and the scan ports. The spine holds
+# about 900 horizontal bus wires on M2, M4 and M6 at under half of their
+# tracks. The strips hold the output steering and stay under 12 um.
+set edge_column 24.03
+set channel 11.988
+set spine 40.5
+set strip 10.8
+set core_margin 1.08
+set tap_distance 25
+
+# Pins
+set pin_horizontal_layer M4
+set pin_vertical_layer M5
+
+# Bumps
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Power at 1.0 times the virus workload, in watts
+set partition_power 0.076
+set top_power 0.072
+
+# Placement
+set place_density 0.6
