@@ -29,6 +29,7 @@ module enc_bist_sequencer (
     STATE_RELEASE
   } state_t;
 
+  logic       local_rst_n;
   state_t     state;
   logic       request_seen;
   logic       pending;
@@ -43,6 +44,10 @@ module enc_bist_sequencer (
   logic       step_data;
   logic       step_down;
 
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Start only on a rising request, so the level left over from a clk reset does nothing
   always_ff @(posedge clk) begin
     request_seen <= start_request;
@@ -52,7 +57,7 @@ module enc_bist_sequencer (
 
   // Acknowledge the request
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       pending <= 1'b0;
       served <= start_request;
     end else begin
@@ -80,7 +85,7 @@ module enc_bist_sequencer (
 
   // Run the March
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       state <= STATE_IDLE;
       running <= 1'b0;
       done <= 1'b0;
@@ -145,7 +150,7 @@ module enc_bist_sequencer (
 
   // Register the command bus
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       command_valid <= 1'b0;
     end else begin
       command_valid <= (state == STATE_MARCH);

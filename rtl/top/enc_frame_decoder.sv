@@ -34,11 +34,13 @@ module enc_frame_decoder (
 
   localparam int BEAT_WIDTH = 79;
 
+  logic                  local_rst_n;
   logic                  codeword_ok;
-  logic                  config_ok;
+  logic                  config_form_ok;
+  logic                  config_range_ok;
   logic                  beat_valid;
   logic                  beat_ready;
-  logic [66:0]           beat;
+  logic [67:0]           beat;
   logic [63:0]           beat_data;
   logic                  beat_last;
   logic                  beat_codeword_ok;
@@ -64,21 +66,22 @@ module enc_frame_decoder (
   logic [BEAT_WIDTH-1:0] send_beat;
   logic                  send_config;
 
-  // Check every beat ahead of the stage register
+  // Check every beat ahead of the stage register, the range check is joined after it
   enc_header_check u_header_check (
-    .header      (stream_data),
-    .codeword_ok (codeword_ok),
-    .config_ok   (config_ok)
+    .header          (stream_data),
+    .codeword_ok     (codeword_ok),
+    .config_form_ok  (config_form_ok),
+    .config_range_ok (config_range_ok)
   );
 
   enc_skid_buffer #(
-    .WIDTH(67)
+    .WIDTH(68)
   ) u_input_stage (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (stream_valid),
     .in_ready  (stream_ready),
-    .in_data   ({config_ok, codeword_ok, stream_last, stream_data}),
+    .in_data   ({config_range_ok, config_form_ok, codeword_ok, stream_last, stream_data}),
     .out_valid (beat_valid),
     .out_ready (beat_ready),
     .out_data  (beat)
@@ -87,7 +90,7 @@ module enc_frame_decoder (
   assign beat_data = beat[63:0];
   assign beat_last = beat[64];
   assign beat_codeword_ok = beat[65];
-  assign beat_config_ok = beat[66];
+  assign beat_config_ok = beat[66] & beat[67];
 
   assign final_payload = (beat_index == 8'd255);
   assign final_config = (remaining == 12'd1);
@@ -125,9 +128,13 @@ module enc_frame_decoder (
     end
   end
 
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Step the frame state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       state <= STATE_HEADER;
       frame_error <= 1'b0;
     end else begin

@@ -3,7 +3,8 @@
 module enc_header_check (
   input  logic [63:0] header,
   output logic        codeword_ok,
-  output logic        config_ok
+  output logic        config_form_ok,
+  output logic        config_range_ok
 );
 
   logic        common_ok;
@@ -13,7 +14,6 @@ module enc_header_check (
   logic [11:0] count;
   logic [12:0] end_address;
   logic [12:0] limit;
-  logic        range_ok;
   logic        alignment_ok;
 
   assign kind = header[47:44];
@@ -38,9 +38,9 @@ module enc_header_check (
     endcase
   end
 
-  assign range_ok = (count != 12'd0) & (end_address <= limit);
+  assign config_range_ok = (count != 12'd0) & (end_address <= limit);
   assign alignment_ok = (target != 2'd1) | ((address[1:0] == 2'd0) & (count[1:0] == 2'd0));
 
-  assign config_ok = common_ok & (kind == 4'h2) & range_ok & alignment_ok;
+  assign config_form_ok = common_ok & (kind == 4'h2) & alignment_ok;
 
 endmodule

@@ -23,9 +23,38 @@ module enc_output_steering (
 
   logic even_slice_ready;
   logic odd_slice_ready;
+  logic local_rst_n;
+  logic head_known;
+  logic head_channel;
 
-  // Stall on the addressed channel only
-  assign out_ready = out_channel ? odd_slice_ready : even_slice_ready;
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // Predict the channel of the next beat from the registered one. The tag is constant over a codeword and
+  // the partition output arrives late in the cycle, so out_ready must not wait for out_channel.
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      head_known <= 1'b0;
+    end else begin
+      head_known <= out_valid & ~(out_ready & out_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_channel <= out_channel;
+  end
+
+  // Stall on the addressed channel, or on either one at a codeword start
+  always_comb begin
+    if (!head_known) begin
+      out_ready = even_slice_ready & odd_slice_ready;
+    end else if (head_channel) begin
+      out_ready = odd_slice_ready;
+    end else begin
+      out_ready = even_slice_ready;
+    end
+  end
 
   enc_skid_buffer #(
     .WIDTH(65)

@@ -35,6 +35,7 @@ module enc_partition_link #(
   output logic       spine_config_valid
 );
 
+  logic       local_rst_n;
   logic [3:0] control [STAGES+1];
   logic [9:0] command [STAGES+1];
   logic [5:0] status [STAGES+1];
@@ -43,10 +44,14 @@ module enc_partition_link #(
   assign command[0] = {command_write, command_address, command_data};
   assign status[0] = {bist_granted, bist_done, bist_fail, frame_error, discard, config_valid};
 
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Clear the control and status bits in reset, leave the command fields free
   for (genvar i = 0; i < STAGES; i++) begin : g_stage
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         control[i+1] <= 4'd0;
         status[i+1] <= 6'd0;
       end else begin

@@ -147,9 +147,13 @@ module enc_top (
 
   // Stream k feeds partition k, partition p drives channels 2p and 2p+1
   logic         rst_sync_n;
+  logic [7:0]   stream_port_rst_n;
+  logic [7:0]   channel_port_rst_n;
+  logic         rr_port_rst_n;
   logic         rst_root_n;
   logic [1:0]   rst_half_n;
   logic [7:0]   rst_region_n;
+  logic [7:0]   rst_part_n;
   logic         rst_control_n;
 
   logic [7:0]   stream_valid;
@@ -229,19 +233,45 @@ module enc_top (
 
   logic         rr_valid;
 
-  // Synchronize rst_n
+  // Synchronize rst_n for the reset pipeline
   enc_reset_sync u_reset_sync (
     .clk          (clk),
     .rst_n        (rst_n),
     .synced_rst_n (rst_sync_n)
   );
 
-  // Distribute reset from the die centre, three stages to every unit
+  // Close the handshake ports at once on rst_n. Each port group has its own synchronizer beside it,
+  // because one net from the die centre cannot reach every edge port inside the port budget.
+  for (genvar k = 0; k < 8; k++) begin : g_stream_port_reset
+    enc_reset_sync u_reset_sync (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .synced_rst_n (stream_port_rst_n[k])
+    );
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : g_channel_port_reset
+    enc_reset_sync u_reset_sync (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .synced_rst_n (channel_port_rst_n[p])
+    );
+  end
+
+  enc_reset_sync u_rr_port_reset_sync (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .synced_rst_n (rr_port_rst_n)
+  );
+
+  // Distribute reset from the die centre to each partition region. Every unit, partitions included,
+  // adds one local register, so all of them leave reset in the same cycle.
   always_ff @(posedge clk) begin
     rst_root_n <= rst_sync_n;
     rst_half_n <= {2{rst_root_n}};
     rst_region_n <= {{2{rst_half_n[1]}}, {2{rst_half_n[0]}}, {2{rst_half_n[1]}}, {2{rst_half_n[0]}}};
     rst_control_n <= rst_half_n[1];
+    rst_part_n <= rst_region_n;
   end
 
   // Retime each stream along the spine and decode its frames
@@ -427,7 +457,7 @@ module enc_top (
     .out_data  (rr_out_data)
   );
 
-  assign rr_out_valid = rr_valid & rst_sync_n;
+  assign rr_out_valid = rr_valid & rr_port_rst_n;
 
   // Thread the scan chains, the flow stitches the top level ones
   assign scan_out[7:0] = scan_chain[4];
@@ -437,127 +467,127 @@ module enc_top (
   assign stream_valid[0] = in0_valid;
   assign stream_data[0] = in0_data;
   assign stream_last[0] = in0_last;
-  assign in0_ready = stream_ready[0] & rst_sync_n;
+  assign in0_ready = stream_ready[0] & stream_port_rst_n[0];
 
   assign stream_valid[1] = in1_valid;
   assign stream_data[1] = in1_data;
   assign stream_last[1] = in1_last;
-  assign in1_ready = stream_ready[1] & rst_sync_n;
+  assign in1_ready = stream_ready[1] & stream_port_rst_n[1];
 
   assign stream_valid[2] = in2_valid;
   assign stream_data[2] = in2_data;
   assign stream_last[2] = in2_last;
-  assign in2_ready = stream_ready[2] & rst_sync_n;
+  assign in2_ready = stream_ready[2] & stream_port_rst_n[2];
 
   assign stream_valid[3] = in3_valid;
   assign stream_data[3] = in3_data;
   assign stream_last[3] = in3_last;
-  assign in3_ready = stream_ready[3] & rst_sync_n;
+  assign in3_ready = stream_ready[3] & stream_port_rst_n[3];
 
   assign stream_valid[4] = in4_valid;
   assign stream_data[4] = in4_data;
   assign stream_last[4] = in4_last;
-  assign in4_ready = stream_ready[4] & rst_sync_n;
+  assign in4_ready = stream_ready[4] & stream_port_rst_n[4];
 
   assign stream_valid[5] = in5_valid;
   assign stream_data[5] = in5_data;
   assign stream_last[5] = in5_last;
-  assign in5_ready = stream_ready[5] & rst_sync_n;
+  assign in5_ready = stream_ready[5] & stream_port_rst_n[5];
 
   assign stream_valid[6] = in6_valid;
   assign stream_data[6] = in6_data;
   assign stream_last[6] = in6_last;
-  assign in6_ready = stream_ready[6] & rst_sync_n;
+  assign in6_ready = stream_ready[6] & stream_port_rst_n[6];
 
   assign stream_valid[7] = in7_valid;
   assign stream_data[7] = in7_data;
   assign stream_last[7] = in7_last;
-  assign in7_ready = stream_ready[7] & rst_sync_n;
+  assign in7_ready = stream_ready[7] & stream_port_rst_n[7];
 
   // Collect the channel ports
-  assign ch0_valid = channel_valid[0] & rst_sync_n;
+  assign ch0_valid = channel_valid[0] & channel_port_rst_n[0];
   assign ch0_data = channel_data[0];
   assign ch0_last = channel_last[0];
   assign channel_ready[0] = ch0_ready;
 
-  assign ch1_valid = channel_valid[1] & rst_sync_n;
+  assign ch1_valid = channel_valid[1] & channel_port_rst_n[0];
   assign ch1_data = channel_data[1];
   assign ch1_last = channel_last[1];
   assign channel_ready[1] = ch1_ready;
 
-  assign ch2_valid = channel_valid[2] & rst_sync_n;
+  assign ch2_valid = channel_valid[2] & channel_port_rst_n[1];
   assign ch2_data = channel_data[2];
   assign ch2_last = channel_last[2];
   assign channel_ready[2] = ch2_ready;
 
-  assign ch3_valid = channel_valid[3] & rst_sync_n;
+  assign ch3_valid = channel_valid[3] & channel_port_rst_n[1];
   assign ch3_data = channel_data[3];
   assign ch3_last = channel_last[3];
   assign channel_ready[3] = ch3_ready;
 
-  assign ch4_valid = channel_valid[4] & rst_sync_n;
+  assign ch4_valid = channel_valid[4] & channel_port_rst_n[2];
   assign ch4_data = channel_data[4];
   assign ch4_last = channel_last[4];
   assign channel_ready[4] = ch4_ready;
 
-  assign ch5_valid = channel_valid[5] & rst_sync_n;
+  assign ch5_valid = channel_valid[5] & channel_port_rst_n[2];
   assign ch5_data = channel_data[5];
   assign ch5_last = channel_last[5];
   assign channel_ready[5] = ch5_ready;
 
-  assign ch6_valid = channel_valid[6] & rst_sync_n;
+  assign ch6_valid = channel_valid[6] & channel_port_rst_n[3];
   assign ch6_data = channel_data[6];
   assign ch6_last = channel_last[6];
   assign channel_ready[6] = ch6_ready;
 
-  assign ch7_valid = channel_valid[7] & rst_sync_n;
+  assign ch7_valid = channel_valid[7] & channel_port_rst_n[3];
   assign ch7_data = channel_data[7];
   assign ch7_last = channel_last[7];
   assign channel_ready[7] = ch7_ready;
 
-  assign ch8_valid = channel_valid[8] & rst_sync_n;
+  assign ch8_valid = channel_valid[8] & channel_port_rst_n[4];
   assign ch8_data = channel_data[8];
   assign ch8_last = channel_last[8];
   assign channel_ready[8] = ch8_ready;
 
-  assign ch9_valid = channel_valid[9] & rst_sync_n;
+  assign ch9_valid = channel_valid[9] & channel_port_rst_n[4];
   assign ch9_data = channel_data[9];
   assign ch9_last = channel_last[9];
   assign channel_ready[9] = ch9_ready;
 
-  assign ch10_valid = channel_valid[10] & rst_sync_n;
+  assign ch10_valid = channel_valid[10] & channel_port_rst_n[5];
   assign ch10_data = channel_data[10];
   assign ch10_last = channel_last[10];
   assign channel_ready[10] = ch10_ready;
 
-  assign ch11_valid = channel_valid[11] & rst_sync_n;
+  assign ch11_valid = channel_valid[11] & channel_port_rst_n[5];
   assign ch11_data = channel_data[11];
   assign ch11_last = channel_last[11];
   assign channel_ready[11] = ch11_ready;
 
-  assign ch12_valid = channel_valid[12] & rst_sync_n;
+  assign ch12_valid = channel_valid[12] & channel_port_rst_n[6];
   assign ch12_data = channel_data[12];
   assign ch12_last = channel_last[12];
   assign channel_ready[12] = ch12_ready;
 
-  assign ch13_valid = channel_valid[13] & rst_sync_n;
+  assign ch13_valid = channel_valid[13] & channel_port_rst_n[6];
   assign ch13_data = channel_data[13];
   assign ch13_last = channel_last[13];
   assign channel_ready[13] = ch13_ready;
 
-  assign ch14_valid = channel_valid[14] & rst_sync_n;
+  assign ch14_valid = channel_valid[14] & channel_port_rst_n[7];
   assign ch14_data = channel_data[14];
   assign ch14_last = channel_last[14];
   assign channel_ready[14] = ch14_ready;
 
-  assign ch15_valid = channel_valid[15] & rst_sync_n;
+  assign ch15_valid = channel_valid[15] & channel_port_rst_n[7];
   assign ch15_data = channel_data[15];
   assign ch15_last = channel_last[15];
   assign channel_ready[15] = ch15_ready;
 
   enc_part u_part0 (
     .clk                  (clk),
-    .rst_n                (rst_region_n[0]),
+    .rst_n                (rst_part_n[0]),
     .in_valid             (in_valid[0]),
     .in_ready             (in_ready[0]),
     .in_data              (in_data[0]),
@@ -593,7 +623,7 @@ module enc_top (
 
   enc_part u_part1 (
     .clk                  (clk),
-    .rst_n                (rst_region_n[1]),
+    .rst_n                (rst_part_n[1]),
     .in_valid             (in_valid[1]),
     .in_ready             (in_ready[1]),
     .in_data              (in_data[1]),
@@ -629,7 +659,7 @@ module enc_top (
 
   enc_part u_part2 (
     .clk                  (clk),
-    .rst_n                (rst_region_n[2]),
+    .rst_n                (rst_part_n[2]),
     .in_valid             (in_valid[2]),
     .in_ready             (in_ready[2]),
     .in_data              (in_data[2]),
@@ -665,7 +695,7 @@ module enc_top (
 
   enc_part u_part3 (
     .clk                  (clk),
-    .rst_n                (rst_region_n[3]),
+    .rst_n                (rst_part_n[3]),
     .in_valid             (in_valid[3]),
     .in_ready             (in_ready[3]),
     .in_data              (in_data[3]),
@@ -701,7 +731,7 @@ module enc_top (
 
   enc_part u_part4 (
     .clk                  (clk),
-    .rst_n                (rst_region_n[4]),
+    .rst_n                (rst_part_n[4]),
     .in_valid             (in_valid[4]),
     .in_ready             (in_ready[4]),
     .in_data              (in_data[4]),
@@ -737,7 +767,7 @@ module enc_top (
 
   enc_part u_part5 (
     .clk                  (clk),
-    .rst_n                (rst_region_n[5]),
+    .rst_n                (rst_part_n[5]),
     .in_valid             (in_valid[5]),
     .in_ready             (in_ready[5]),
     .in_data              (in_data[5]),
@@ -773,7 +803,7 @@ module enc_top (
 
   enc_part u_part6 (
     .clk                  (clk),
-    .rst_n                (rst_region_n[6]),
+    .rst_n                (rst_part_n[6]),
     .in_valid             (in_valid[6]),
     .in_ready             (in_ready[6]),
     .in_data              (in_data[6]),
@@ -809,7 +839,7 @@ module enc_top (
 
   enc_part u_part7 (
     .clk                  (clk),
-    .rst_n                (rst_region_n[7]),
+    .rst_n                (rst_part_n[7]),
     .in_valid             (in_valid[7]),
     .in_ready             (in_ready[7]),
     .in_data              (in_data[7]),
