@@ -1,0 +1,25 @@
+# Tool commands
+
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+
+# Synthesis at full size, SS corner, one level a call
+SYNTH_SCRIPT = tools/synth.tcl
+
+define SYNTH_PART
+gatesyn $(SYNTH_SCRIPT) enc_part build/enc_part $(SYNTH_THREADS)
+endef
+
+define SYNTH_TOP
+gatesyn $(SYNTH_SCRIPT) enc_top build/enc_top $(SYNTH_THREADS)
+endef
+
+# Place and route: run one layout Tcl script
+PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
+
+# Pictures come from OpenROAD's GUI without a display
+PNR_PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+
+# Simulation and equivalence
+SIM = poppy sim
+EQCHECK = eqcheck
