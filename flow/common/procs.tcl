@@ -93,14 +93,3 @@ proc func_sdc {} {
   puts "WARNING: no func SDC under constraints/$::level, timing with $scratch"
   return $scratch
 }
-
-# Derate 5% on every path and 10% on the SRAMs, whose views are typical only
-proc set_ocv_derates {} {
-  set_timing_derate -late 1.05
-  set_timing_derate -early 0.95
-  foreach master $::sram_masters {
-    set cells [get_lib_cells */$master]
-    set_timing_derate -late -cell_delay 1.10 $cells
-    set_timing_derate -early -cell_delay 0.90 $cells
-  }
-}

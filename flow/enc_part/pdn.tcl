@@ -38,10 +38,18 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Join the SRAMs' M4 supply pins to the M5 straps that cross them
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo 2.0
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256} -halo 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 
-pdngen
+# The column table draws 3 mW on a sixth of the area of a gap SRAM, and
+# at the floorplan its pins read the worst drop. Give it M5 straps
+# between those of the core grid.
+define_pdn_grid -name column_table -voltage_domains CORE -macro -cells {fakeram7_128x64} -halo 2.0
+add_pdn_stripe -grid column_table -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_connect -grid column_table -layers {M4 M5}
+add_pdn_connect -grid column_table -layers {M5 M6}
+
+pdngen -feed_rail_ends
 
 # Check both nets at the floorplan stage
 foreach net {VDD VSS} {

@@ -9,7 +9,6 @@ read_platform_lefs
 read_platform_liberty SS
 read_db [build_file pdn.odb]
 read_sdc [func_sdc]
-set_ocv_derates
 source flow/common/rc.tcl
 set_dont_use $dont_use_cells
 apply_routing_layers

@@ -1,0 +1,93 @@
+# Partition static IR estimate
+
+source flow/common/platform.tcl
+source flow/common/settings.tcl
+source flow/common/procs.tcl
+
+set stage pdn
+if {[info exists ::env(IR_STAGE)]} {
+  set stage $::env(IR_STAGE)
+}
+read_platform_lefs
+read_platform_liberty TT
+read_db [build_file $stage.odb]
+source flow/common/rc.tcl
+puts "IR estimate of enc_part from $stage"
+
+# Spread the cells for the estimate only; this session saves nothing.
+set unplaced 0
+foreach inst [[block] getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  puts "placing $unplaced cells for the estimate"
+  global_placement -skip_io -density 0.70
+  detailed_placement
+}
+
+# Give the SRAMs their fixed figures and spread the rest of the
+# partition's 76 mW over the cells by area.
+set total_power 0.076
+set sram_power [dict create fakeram_256x64 0.003 fakeram7_128x64 0.003 fakeram7_64x256 0.005]
+set cells {}
+set cell_area 0.0
+set macro_power 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[dict exists $sram_power $name]} {
+    set power [dict get $sram_power $name]
+    set_pdnsim_inst_power -inst [$inst getName] -power $power
+    set macro_power [expr {$macro_power + $power}]
+    continue
+  }
+  if {[string match TAPCELL* $name]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  lappend cells [list $inst $area]
+  set cell_area [expr {$cell_area + $area}]
+}
+set cell_power [expr {$total_power - $macro_power}]
+foreach item $cells {
+  lassign $item inst area
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cell_power * $area / $cell_area}]
+}
+puts [format "power: SRAMs %.1f mW, %d cells %.1f mW" [expr {$macro_power * 1e3}] [llength $cells] [expr {$cell_power * 1e3}]]
+
+# Feed each net where the top's M7 straps cross its M6 pins. The top
+# alternates the nets, so VSS straps sit half a pitch from VDD straps.
+proc write_sources {net_name offset file_name} {
+  set net [[block] findNet $net_name]
+  set pitch $::top_m7_strap_pitch
+  set sink [open $file_name w]
+  set count 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      set lx [ord::dbu_to_microns [$box xMin]]
+      set ux [ord::dbu_to_microns [$box xMax]]
+      set y [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2.0}]
+      for {set x [expr {$lx + $offset}]} {$x < $ux} {set x [expr {$x + $pitch}]} {
+        puts $sink [format "%.3f, %.3f, 0.5, %s" $x $y [expr {$net_name eq "VDD" ? 0.7 : 0.0}]]
+        incr count
+      }
+    }
+  }
+  close $sink
+  puts "$net_name: $count feed points at the top's M7 straps, pitch $pitch um"
+}
+
+set_pdnsim_net_voltage -net VDD -voltage 0.7
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+write_sources VDD [expr {$top_m7_strap_pitch / 2.0}] [build_file ir_sources_vdd.txt]
+write_sources VSS $top_m7_strap_pitch [build_file ir_sources_vss.txt]
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -vsrc [build_file ir_sources_[string tolower $net].txt] \
+    -voltage_file [build_file ir_${stage}_[string tolower $net].csv]
+}
