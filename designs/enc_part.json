@@ -9,7 +9,7 @@
   "model": "model/karaka_model.py",
   "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeram7_128x64"],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "tools/tools.mk", "sdc": ["constraints/enc_part/func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

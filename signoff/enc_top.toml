@@ -1,0 +1,107 @@
+# Top-level sign-off
+include = "signoff/enc_top.limits.toml"
+design = "designs/enc_top.json"
+
+[files]
+synth = "build/enc_top/1_synth.v"
+def = "build/enc_top/final.def"
+gds = "build/enc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/enc_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/enc_top/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/enc_top/bist.sdc"]
+
+# Budgets that the specification leaves to the project. The host drives tms
+# and tdi from the falling edge of tck and samples tdo on the rising edge.
+# The chain ports keep 40% of the clk period in func and bist, and every
+# port gives 40% of the shift period in shift. The clocks and rst_n have
+# the drivers and loads of the other ports.
+[[timing.port]]
+name = "t*"
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 10.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.272]
+output_ns = [0.0, 0.272]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# Hardened partition
+[[macro]]
+name = "enc_part"
+lef = "build/enc_part/enc_part.lef"
+gds = "build/enc_part/final.gds"
+lib = { SS = "build/enc_part/enc_part_ss.lib", TT = "build/enc_part/enc_part_tt.lib", FF = "build/enc_part/enc_part_ff.lib" }
+
+# SRAMs inside the partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The layout flow swaps the flops for scan flops and stitches the chains, so the scan ports are joined after synthesis."
+
+[power]
+workload = "test=virus_workload"
+# Bumps of the 950 x 278 um die on a 50 um grid, VDD and VSS by column
+sources.VDD = [
+    ["M9", 25.0, 39.0], ["M9", 25.0, 89.0], ["M9", 25.0, 139.0], ["M9", 25.0, 189.0], ["M9", 25.0, 239.0],
+    ["M9", 125.0, 39.0], ["M9", 125.0, 89.0], ["M9", 125.0, 139.0], ["M9", 125.0, 189.0], ["M9", 125.0, 239.0],
+    ["M9", 225.0, 39.0], ["M9", 225.0, 89.0], ["M9", 225.0, 139.0], ["M9", 225.0, 189.0], ["M9", 225.0, 239.0],
+    ["M9", 325.0, 39.0], ["M9", 325.0, 89.0], ["M9", 325.0, 139.0], ["M9", 325.0, 189.0], ["M9", 325.0, 239.0],
+    ["M9", 425.0, 39.0], ["M9", 425.0, 89.0], ["M9", 425.0, 139.0], ["M9", 425.0, 189.0], ["M9", 425.0, 239.0],
+    ["M9", 525.0, 39.0], ["M9", 525.0, 89.0], ["M9", 525.0, 139.0], ["M9", 525.0, 189.0], ["M9", 525.0, 239.0],
+    ["M9", 625.0, 39.0], ["M9", 625.0, 89.0], ["M9", 625.0, 139.0], ["M9", 625.0, 189.0], ["M9", 625.0, 239.0],
+    ["M9", 725.0, 39.0], ["M9", 725.0, 89.0], ["M9", 725.0, 139.0], ["M9", 725.0, 189.0], ["M9", 725.0, 239.0],
+    ["M9", 825.0, 39.0], ["M9", 825.0, 89.0], ["M9", 825.0, 139.0], ["M9", 825.0, 189.0], ["M9", 825.0, 239.0],
+    ["M9", 925.0, 39.0], ["M9", 925.0, 89.0], ["M9", 925.0, 139.0], ["M9", 925.0, 189.0], ["M9", 925.0, 239.0],
+]
+sources.VSS = [
+    ["M9", 75.0, 39.0], ["M9", 75.0, 89.0], ["M9", 75.0, 139.0], ["M9", 75.0, 189.0], ["M9", 75.0, 239.0],
+    ["M9", 175.0, 39.0], ["M9", 175.0, 89.0], ["M9", 175.0, 139.0], ["M9", 175.0, 189.0], ["M9", 175.0, 239.0],
+    ["M9", 275.0, 39.0], ["M9", 275.0, 89.0], ["M9", 275.0, 139.0], ["M9", 275.0, 189.0], ["M9", 275.0, 239.0],
+    ["M9", 375.0, 39.0], ["M9", 375.0, 89.0], ["M9", 375.0, 139.0], ["M9", 375.0, 189.0], ["M9", 375.0, 239.0],
+    ["M9", 475.0, 39.0], ["M9", 475.0, 89.0], ["M9", 475.0, 139.0], ["M9", 475.0, 189.0], ["M9", 475.0, 239.0],
+    ["M9", 575.0, 39.0], ["M9", 575.0, 89.0], ["M9", 575.0, 139.0], ["M9", 575.0, 189.0], ["M9", 575.0, 239.0],
+    ["M9", 675.0, 39.0], ["M9", 675.0, 89.0], ["M9", 675.0, 139.0], ["M9", 675.0, 189.0], ["M9", 675.0, 239.0],
+    ["M9", 775.0, 39.0], ["M9", 775.0, 89.0], ["M9", 775.0, 139.0], ["M9", 775.0, 189.0], ["M9", 775.0, 239.0],
+    ["M9", 875.0, 39.0], ["M9", 875.0, 89.0], ["M9", 875.0, 139.0], ["M9", 875.0, 189.0], ["M9", 875.0, 239.0],
+]
