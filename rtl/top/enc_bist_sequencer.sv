@@ -48,14 +48,15 @@ module enc_bist_sequencer (
     local_rst_n <= rst_n;
   end
 
-  // Start only on a rising request, so the level left over from a clk reset does nothing
+  // Copy the request without reset. The copy loads in reset too, so only a later rise starts a March.
   always_ff @(posedge clk) begin
     request_seen <= start_request;
   end
 
   assign start = pending & (state == STATE_IDLE);
 
-  // Acknowledge the request
+  // Acknowledge the request. In reset served takes the request level, so that a request left over
+  // from before rst_n reads as served and the TAP withdraws it instead of holding it.
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       pending <= 1'b0;

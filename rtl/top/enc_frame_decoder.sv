@@ -66,7 +66,8 @@ module enc_frame_decoder (
   logic [BEAT_WIDTH-1:0] send_beat;
   logic                  send_config;
 
-  // Check every beat ahead of the stage register, the range check is joined after it
+  // Check every beat as a header ahead of the input register. The range term is ANDed in after the
+  // register to keep the adder off the path into the state machine.
   enc_header_check u_header_check (
     .header          (stream_data),
     .codeword_ok     (codeword_ok),

@@ -26,7 +26,7 @@ module enc_header_check (
 
   assign codeword_ok = common_ok & (kind == 4'h1) & (target == 2'd0) & (address == 10'd0) & (count == 12'd256);
 
-  // Bound the last address by the target end, commit included
+  // Check the range. The limit of 1 for a commit also forces address 0 and count 1.
   assign end_address = {3'd0, address} + {1'd0, count};
 
   always_comb begin

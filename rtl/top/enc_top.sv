@@ -143,6 +143,11 @@ module enc_top (
   output logic [15:0]  scan_out
 );
 
+  // Partition columns 0 to 3 lie about 120, 350, 570 and 800 um from the west edge. A stream stage spans at
+  // most 250 um, counting the west slice and the decoder input register beside the partition.
+  localparam int SPINE_STAGES [4] = '{0, 1, 2, 3};
+
+  // The farthest partition is about 360 um from the BIST sequencer at the die centre
   localparam int LINK_STAGES = 2;
 
   // Stream k feeds partition k, partition p drives channels 2p and 2p+1
@@ -278,16 +283,17 @@ module enc_top (
   for (genvar k = 0; k < 8; k++) begin : g_stream
     localparam int COLUMN = k % 4;
     localparam int ROW_BASE = k - COLUMN;
+    localparam int STAGES = SPINE_STAGES[COLUMN];
 
-    logic [COLUMN:0] stage_rst_n;
+    logic [STAGES:0] stage_rst_n;
 
-    // Place slice 0 at the west edge and one stage at most every 250 um after it
-    for (genvar i = 0; i <= COLUMN; i++) begin : g_stage_reset
-      assign stage_rst_n[i] = rst_region_n[ROW_BASE + ((i == 0) ? 0 : i - 1)];
+    // Reset each stage from the region it lies in
+    for (genvar i = 0; i <= STAGES; i++) begin : g_stage_reset
+      assign stage_rst_n[i] = rst_region_n[ROW_BASE + (i * COLUMN) / (STAGES + 1)];
     end
 
     enc_ingest #(
-      .SPINE_STAGES(COLUMN)
+      .SPINE_STAGES(STAGES)
     ) u_ingest (
       .clk         (clk),
       .stage_rst_n (stage_rst_n),
