@@ -23,6 +23,7 @@ module enc_output_steering (
 
   logic even_slice_ready;
   logic odd_slice_ready;
+  logic valid_last;
   logic local_rst_n;
   logic head_known;
   logic head_channel;
@@ -45,6 +46,13 @@ module enc_output_steering (
     head_channel <= out_channel;
   end
 
+  // Check the prediction against the live tag
+  always_ff @(posedge clk) begin
+    if (local_rst_n && head_known && out_valid) begin
+      assert (out_channel == head_channel);
+    end
+  end
+
   // Stall on the addressed channel, or on either one at a codeword start
   always_comb begin
     if (!head_known) begin
@@ -56,6 +64,9 @@ module enc_output_steering (
     end
   end
 
+  // Clear last while no beat is offered, so that ch_last is known from reset on
+  assign valid_last = out_valid & out_last;
+
   enc_skid_buffer #(
     .WIDTH(65)
   ) u_even_slice (
@@ -63,7 +74,7 @@ module enc_output_steering (
     .rst_n     (rst_n),
     .in_valid  (out_valid & ~out_channel),
     .in_ready  (even_slice_ready),
-    .in_data   ({out_last, out_data}),
+    .in_data   ({valid_last, out_data}),
     .out_valid (even_valid),
     .out_ready (even_ready),
     .out_data  ({even_last, even_data})
@@ -76,7 +87,7 @@ module enc_output_steering (
     .rst_n     (rst_n),
     .in_valid  (out_valid & out_channel),
     .in_ready  (odd_slice_ready),
-    .in_data   ({out_last, out_data}),
+    .in_data   ({valid_last, out_data}),
     .out_valid (odd_valid),
     .out_ready (odd_ready),
     .out_data  ({odd_last, odd_data})
