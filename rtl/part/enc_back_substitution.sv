@@ -11,6 +11,7 @@ module enc_back_substitution (
   input  logic               loop_first,
   input  logic [1:0]         gap_row_write,
   input  logic               parity_write,
+  output logic [3:0]         accumulator_row,
   input  logic [127:0]       accumulator,
 
   input  logic [13:1][6:0]   t_shift,
@@ -26,149 +27,155 @@ module enc_back_substitution (
 
   output logic [255:0]       g,
   output logic [127:0]       result,
-  output logic               result_write,
-  output logic [3:0]         result_row
+  output logic [13:0]        result_write
 );
 
   localparam logic [1:0] SIDE_FIRST  = 2'd1;
   localparam logic [1:0] SIDE_SECOND = 2'd2;
   localparam logic [1:0] SIDE_LOOP   = 2'd3;
 
-  logic [127:0] accumulator_row;
-  logic [1:0]   side_kind_b;
-  logic         side_valid_b;
-  logic [6:0]   side_shift_b;
-  logic         base_feedback_b;
-  logic         op_valid_b;
-  logic         loop_enable_b;
-  logic         loop_first_b;
-  logic [6:0]   t_shift_b;
-  logic [1:0]   gap_row_write_b;
-  logic         parity_write_b;
-  logic [3:0]   row_b;
+  // Controls are copied for each 32-bit slice of the datapath
+  localparam int SLICES = 4;
 
-  logic [127:0] side_source;
-  logic [127:0] side_rotated;
-  logic [127:0] prepared_next;
-  logic [127:0] prepared;
-  logic         loop_enable_c;
-  logic         loop_first_c;
-  logic [6:0]   t_shift_c;
-  logic         parity_write_c;
-  logic [3:0]   row_c;
+  logic [SLICES-1:0][1:0] side_kind_b;
+  logic [SLICES-1:0]      side_valid_b;
+  logic [SLICES-1:0][6:0] side_shift_b;
+  logic [SLICES-1:0]      base_feedback_b;
+  logic [SLICES-1:0]      op_valid_b;
+  logic [SLICES-1:0][1:0] gap_row_write_b;
+  logic                   loop_enable_b;
+  logic                   loop_first_b;
+  logic [6:0]             t_shift_b;
+  logic                   parity_write_b;
+  logic [3:0]             row_b;
 
-  logic [127:0] loop_rotated;
-  logic [127:0] y;
+  logic [127:0]           side_source;
+  logic [127:0]           side_rotated;
+  logic [127:0]           prepared_next;
+  logic [127:0]           prepared;
+  logic [SLICES-1:0]      loop_enable_c;
+  logic [SLICES-1:0]      loop_first_c;
+  logic [SLICES-1:0][6:0] t_shift_c;
+  logic                   parity_write_c;
+  logic [3:0]             row_c;
 
-  // Fetch the row and its shifts
+  logic [127:0]           loop_rotated;
+  logic [127:0]           y;
+
+  // Fetch the row's shifts
   always_ff @(posedge clk) begin
-    accumulator_row <= accumulator;
-    side_kind_b <= side_kind;
-    base_feedback_b <= base_feedback;
+    side_kind_b <= {SLICES{side_kind}};
+    base_feedback_b <= {SLICES{base_feedback}};
     loop_first_b <= loop_first;
     row_b <= fetch_row;
     t_shift_b <= (fetch_row >= 4'd1 && fetch_row <= 4'd13) ? t_shift[fetch_row] : 7'd0;
     case (side_kind)
       SIDE_FIRST: begin
-        side_valid_b <= fetch_row <= 4'd13 && b0_valid[fetch_row];
-        side_shift_b <= (fetch_row <= 4'd13) ? b0_shift[fetch_row] : 7'd0;
+        side_valid_b <= {SLICES{fetch_row <= 4'd13 && b0_valid[fetch_row]}};
+        side_shift_b <= {SLICES{(fetch_row <= 4'd13) ? b0_shift[fetch_row] : 7'd0}};
       end
       SIDE_SECOND: begin
-        side_valid_b <= b1_valid;
-        side_shift_b <= b1_shift;
+        side_valid_b <= {SLICES{b1_valid}};
+        side_shift_b <= {SLICES{b1_shift}};
       end
       SIDE_LOOP: begin
-        side_valid_b <= e_valid[fetch_row[0]];
-        side_shift_b <= e_shift[fetch_row[0]];
+        side_valid_b <= {SLICES{e_valid[fetch_row[0]]}};
+        side_shift_b <= {SLICES{e_shift[fetch_row[0]]}};
       end
       default: begin
-        side_valid_b <= 1'b0;
-        side_shift_b <= 7'd0;
+        side_valid_b <= '0;
+        side_shift_b <= '0;
       end
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      op_valid_b <= 1'b0;
+      op_valid_b <= '0;
       loop_enable_b <= 1'b0;
-      gap_row_write_b <= 2'd0;
+      gap_row_write_b <= '0;
       parity_write_b <= 1'b0;
     end else begin
-      op_valid_b <= op_valid;
+      op_valid_b <= {SLICES{op_valid}};
       loop_enable_b <= loop_enable;
-      gap_row_write_b <= gap_row_write;
+      gap_row_write_b <= {SLICES{gap_row_write}};
       parity_write_b <= parity_write;
     end
   end
 
   // Prepare the row term outside the loop
-  always_comb begin
-    case (side_kind_b)
-      SIDE_SECOND: side_source = p1_second;
-      SIDE_LOOP:   side_source = y;
-      default:     side_source = p1_first;
-    endcase
-  end
+  assign accumulator_row = row_b;
 
-  enc_rotator u_side_rotator (
+  enc_rotator #(
+    .COPIES (SLICES)
+  ) u_side_rotator (
     .data    (side_source),
     .shift   (side_shift_b),
     .rotated (side_rotated)
   );
 
-  assign prepared_next = (base_feedback_b ? prepared : accumulator_row) ^ ({128{side_valid_b}} & side_rotated);
+  for (genvar q = 0; q < SLICES; q++) begin : g_prepare
+    always_comb begin
+      case (side_kind_b[q])
+        SIDE_SECOND: side_source[32*q +: 32] = p1_second[32*q +: 32];
+        SIDE_LOOP:   side_source[32*q +: 32] = y[32*q +: 32];
+        default:     side_source[32*q +: 32] = p1_first[32*q +: 32];
+      endcase
+    end
 
-  always_ff @(posedge clk) begin
-    if (op_valid_b)
-      prepared <= prepared_next;
+    assign prepared_next[32*q +: 32] = (base_feedback_b[q] ? prepared[32*q +: 32] : accumulator[32*q +: 32]) ^ ({32{side_valid_b[q]}} & side_rotated[32*q +: 32]);
+
+    always_ff @(posedge clk) begin
+      if (op_valid_b[q])
+        prepared[32*q +: 32] <= prepared_next[32*q +: 32];
+    end
+
+    always_ff @(posedge clk) begin
+      if (gap_row_write_b[q][0])
+        g[32*q +: 32] <= prepared_next[32*q +: 32];
+      if (gap_row_write_b[q][1])
+        g[128 + 32*q +: 32] <= prepared_next[32*q +: 32];
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (gap_row_write_b[0])
-      g[127:0] <= prepared_next;
-    if (gap_row_write_b[1])
-      g[255:128] <= prepared_next;
-  end
-
-  always_ff @(posedge clk) begin
-    loop_first_c <= loop_first_b;
-    t_shift_c <= t_shift_b;
+    loop_first_c <= {SLICES{loop_first_b}};
+    t_shift_c <= {SLICES{t_shift_b}};
     row_c <= row_b;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      loop_enable_c <= 1'b0;
+      loop_enable_c <= '0;
       parity_write_c <= 1'b0;
     end else begin
-      loop_enable_c <= loop_enable_b;
+      loop_enable_c <= {SLICES{loop_enable_b}};
       parity_write_c <= parity_write_b;
     end
   end
 
   // Single-cycle recurrence
-  enc_rotator u_loop_rotator (
+  enc_rotator #(
+    .COPIES (SLICES)
+  ) u_loop_rotator (
     .data    (y),
     .shift   (t_shift_c),
     .rotated (loop_rotated)
   );
 
-  always_ff @(posedge clk) begin
-    if (loop_enable_c)
-      y <= prepared ^ ({128{!loop_first_c}} & loop_rotated);
+  for (genvar q = 0; q < SLICES; q++) begin : g_loop
+    always_ff @(posedge clk) begin
+      if (loop_enable_c[q])
+        y[32*q +: 32] <= prepared[32*q +: 32] ^ ({32{!loop_first_c[q]}} & loop_rotated[32*q +: 32]);
+    end
   end
 
   // Hand each pass 2 row to the parity register
   always_ff @(posedge clk) begin
     if (!rst_n)
-      result_write <= 1'b0;
+      result_write <= 14'd0;
     else
-      result_write <= parity_write_c && loop_enable_c;
-  end
-
-  always_ff @(posedge clk) begin
-    result_row <= row_c;
+      result_write <= (parity_write_c && loop_enable_c[0]) ? 14'(1 << row_c) : 14'd0;
   end
 
   assign result = y;

@@ -31,7 +31,7 @@ module enc_bist_collar (
   output logic [3:0]        gap_sram_chip_enable,
   output logic [3:0]        gap_sram_write_enable,
   output logic [3:0][5:0]   gap_sram_address,
-  output logic [255:0]      gap_sram_write_data,
+  output logic [3:0][255:0] gap_sram_write_data,
   input  logic [3:0][255:0] gap_read_data,
 
   input  logic              column_chip_enable,
@@ -46,6 +46,7 @@ module enc_bist_collar (
 );
 
   logic        request_q;
+  logic [6:0]  port_select;
   logic        command_valid;
   logic        command_write;
   logic [7:0]  command_address;
@@ -70,6 +71,14 @@ module enc_bist_collar (
       bist_granted <= 1'b0;
     else
       bist_granted <= bist_request && (bist_granted || drained);
+  end
+
+  // Copy the grant for each SRAM, to drive the wide port muxes
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      port_select <= 7'd0;
+    else
+      port_select <= {7{bist_request && (bist_granted || drained)}};
   end
 
   always_ff @(posedge clk) begin
@@ -102,24 +111,23 @@ module enc_bist_collar (
 
   // Port muxes
   for (genvar b = 0; b < 2; b++) begin : g_payload
-    assign payload_sram_chip_enable[b] = bist_granted ? command_valid : payload_chip_enable[b];
-    assign payload_sram_write_enable[b] = bist_granted ? command_write : payload_write_enable[b];
-    assign payload_sram_address[b] = bist_granted ? command_address : payload_address[b];
-    assign payload_sram_write_data[b] = bist_granted ? {64{command_data}} : payload_write_data[b];
+    assign payload_sram_chip_enable[b] = port_select[b] ? command_valid : payload_chip_enable[b];
+    assign payload_sram_write_enable[b] = port_select[b] ? command_write : payload_write_enable[b];
+    assign payload_sram_address[b] = port_select[b] ? command_address : payload_address[b];
+    assign payload_sram_write_data[b] = port_select[b] ? {64{command_data}} : payload_write_data[b];
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_gap
-    assign gap_sram_chip_enable[m] = bist_granted ? command_valid && gap_in_range : gap_chip_enable[m];
-    assign gap_sram_write_enable[m] = bist_granted ? command_write : gap_write_enable[m];
-    assign gap_sram_address[m] = bist_granted ? command_address[5:0] : gap_address[m];
+    assign gap_sram_chip_enable[m] = port_select[2+m] ? command_valid && gap_in_range : gap_chip_enable[m];
+    assign gap_sram_write_enable[m] = port_select[2+m] ? command_write : gap_write_enable[m];
+    assign gap_sram_address[m] = port_select[2+m] ? command_address[5:0] : gap_address[m];
+    assign gap_sram_write_data[m] = port_select[2+m] ? {256{command_data}} : gap_write_data;
   end
 
-  assign gap_sram_write_data = bist_granted ? {256{command_data}} : gap_write_data;
-
-  assign column_sram_chip_enable = bist_granted ? command_valid && column_in_range : column_chip_enable;
-  assign column_sram_write_enable = bist_granted ? command_write : column_write_enable;
-  assign column_sram_address = bist_granted ? command_address[6:0] : column_address;
-  assign column_sram_write_data = bist_granted ? {64{command_data}} : column_write_data;
+  assign column_sram_chip_enable = port_select[6] ? command_valid && column_in_range : column_chip_enable;
+  assign column_sram_write_enable = port_select[6] ? command_write : column_write_enable;
+  assign column_sram_address = port_select[6] ? command_address[6:0] : column_address;
+  assign column_sram_write_data = port_select[6] ? {64{command_data}} : column_write_data;
 
   // Compare read data the cycle after the read
   always_ff @(posedge clk) begin

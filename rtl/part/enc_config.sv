@@ -27,8 +27,7 @@ module enc_config (
   output logic [1:0][6:0]   e_shift,
 
   output logic              config_valid,
-  output logic              commit_mismatch,
-  output logic              pending
+  output logic              commit_mismatch
 );
 
   localparam logic [1:0] TARGET_COLUMN = 2'd0;
@@ -36,85 +35,68 @@ module enc_config (
   localparam logic [1:0] TARGET_SHIFT  = 2'd2;
   localparam logic [1:0] TARGET_COMMIT = 2'd3;
 
-  logic [1:0]       target;
-  logic [9:0]       address;
-  logic [63:0]      data;
+  logic             accept;
   logic [2:0][63:0] gap_stage;
   logic [15:0]      beat_count;
   logic             table_write;
   logic             commit;
   logic [3:0]       row;
 
+  // Apply each beat in the cycle it is accepted
   assign cfg_ready = rst_n && allowed;
-
-  // Register each accepted beat, and apply it the cycle after
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      pending <= 1'b0;
-    else
-      pending <= cfg_valid && cfg_ready;
-  end
-
-  always_ff @(posedge clk) begin
-    if (cfg_valid && cfg_ready) begin
-      target <= cfg_target;
-      address <= cfg_address;
-      data <= cfg_data;
-    end
-  end
-
-  assign table_write = pending && target != TARGET_COMMIT;
-  assign commit = pending && target == TARGET_COMMIT;
+  assign accept = cfg_valid && cfg_ready;
+  assign table_write = accept && cfg_target != TARGET_COMMIT;
+  assign commit = accept && cfg_target == TARGET_COMMIT;
 
   // Column table
-  assign column_write = pending && target == TARGET_COLUMN;
-  assign column_address = address[6:0];
-  assign column_data = data;
+  assign column_write = accept && cfg_target == TARGET_COLUMN;
+  assign column_address = cfg_address[6:0];
+  assign column_data = cfg_data;
 
   // Gap matrix, one row from four beats
   always_ff @(posedge clk) begin
-    if (pending && target == TARGET_GAP && address[1:0] != 2'd3)
-      gap_stage[address[1:0]] <= data;
+    if (accept && cfg_target == TARGET_GAP && cfg_address[1:0] != 2'd3)
+      gap_stage[cfg_address[1:0]] <= cfg_data;
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_gap
-    assign gap_write[m] = pending && target == TARGET_GAP && address[1:0] == 2'd3 && address[3:2] == 2'(m);
+    assign gap_write[m] = accept && cfg_target == TARGET_GAP && cfg_address[1:0] == 2'd3 && cfg_address[3:2] == 2'(m);
   end
 
-  assign gap_address = address[9:4];
-  assign gap_data = {data, gap_stage[2], gap_stage[1], gap_stage[0]};
+  assign gap_address = cfg_address[9:4];
+  assign gap_data = {cfg_data, gap_stage[2], gap_stage[1], gap_stage[0]};
 
   // Shift registers
-  assign row = address[3:0];
+  assign row = cfg_address[3:0];
 
   for (genvar i = 1; i < 14; i++) begin : g_t
     always_ff @(posedge clk) begin
-      if (pending && target == TARGET_SHIFT && row == 4'(i))
-        t_shift[i] <= data[6:0];
+      if (accept && cfg_target == TARGET_SHIFT && row == 4'(i))
+        t_shift[i] <= cfg_data[6:0];
     end
   end
 
   for (genvar i = 0; i < 14; i++) begin : g_b0
     always_ff @(posedge clk) begin
-      if (pending && target == TARGET_SHIFT && row == 4'(i)) begin
-        b0_valid[i] <= data[15];
-        b0_shift[i] <= data[22:16];
+      if (accept && cfg_target == TARGET_SHIFT && row == 4'(i)) begin
+        b0_valid[i] <= cfg_data[15];
+        b0_shift[i] <= cfg_data[22:16];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pending && target == TARGET_SHIFT && row == 4'd13) begin
-      b1_valid <= data[31];
-      b1_shift <= data[38:32];
+    if (accept && cfg_target == TARGET_SHIFT && row == 4'd13) begin
+      b1_valid <= cfg_data[31];
+      b1_shift <= cfg_data[38:32];
     end
   end
 
   for (genvar j = 0; j < 2; j++) begin : g_e
     always_ff @(posedge clk) begin
-      if (pending && target == TARGET_SHIFT && row == 4'(14 + j)) begin
-        e_valid[j] <= data[15];
-        e_shift[j] <= data[22:16];
+      if (accept && cfg_target == TARGET_SHIFT && row == 4'(14 + j)) begin
+        e_valid[j] <= cfg_data[15];
+        e_shift[j] <= cfg_data[22:16];
       end
     end
   end
@@ -131,9 +113,9 @@ module enc_config (
     if (!rst_n || bist_granted || table_write)
       config_valid <= 1'b0;
     else if (commit)
-      config_valid <= data[15:0] == beat_count;
+      config_valid <= cfg_data[15:0] == beat_count;
   end
 
-  assign commit_mismatch = commit && data[15:0] != beat_count;
+  assign commit_mismatch = commit && cfg_data[15:0] != beat_count;
 
 endmodule

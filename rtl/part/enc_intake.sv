@@ -31,9 +31,9 @@ module enc_intake #(
   input  logic [63:0]         table_read_data,
 
   output logic [127:0]        column,
-  output logic [47:0]         table_word,
+  output logic [23:0]         entry_pair,
+  output logic [1:0][6:0]     shift_copy,
   output logic                mac_valid,
-  output logic                mac_phase,
   output logic                mac_context,
   output logic [CONTEXTS-1:0] context_busy,
   output logic [CONTEXTS-1:0] context_clear,
@@ -62,7 +62,7 @@ module enc_intake #(
   logic [7:0]   beat_index;
   logic         beat_context;
   logic [63:0]  low_beat;
-  logic         table_pending;
+  logic [47:0]  entries;
   logic         column_valid;
   logic         column_last;
   logic         second_phase;
@@ -70,8 +70,6 @@ module enc_intake #(
   logic         allocate_context;
 
   // Admission
-  assign unsent_room = unsent < UNSENT_LIMIT[7:0];
-
   assign next_busy = (CONTEXTS == 1) ? context_busy[0] : context_busy[next_context];
 
   always_comb begin
@@ -114,14 +112,19 @@ module enc_intake #(
     end
   end
 
-  // Count payload beats accepted but not yet sent
+  // Count payload beats accepted but not yet sent. The room flag is chosen
+  // from compares made ahead, to keep the handshake out of the compare.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       unsent <= 8'd0;
-    else if (keep && !payload_sent)
+      unsent_room <= 1'b1;
+    end else if (keep && !payload_sent) begin
       unsent <= unsent + 8'd1;
-    else if (!keep && payload_sent)
+      unsent_room <= unsent < 8'(UNSENT_LIMIT - 1);
+    end else if (!keep && payload_sent) begin
       unsent <= unsent - 8'd1;
+      unsent_room <= unsent < 8'(UNSENT_LIMIT + 1);
+    end
   end
 
   assign unsent_empty = unsent == 8'd0;
@@ -135,11 +138,9 @@ module enc_intake #(
   end
 
   always_ff @(posedge clk) begin
-    if (keep) begin
-      beat_data <= in_data;
-      beat_index <= in_codeword ? beat_count : 8'd0;
-      beat_context <= in_codeword ? current_context : next_context;
-    end
+    beat_data <= in_data;
+    beat_index <= in_codeword ? beat_count : 8'd0;
+    beat_context <= in_codeword ? current_context : next_context;
   end
 
   assign buffer_write = beat_valid;
@@ -149,18 +150,22 @@ module enc_intake #(
   assign table_read = beat_valid && !beat_index[0];
   assign table_address = beat_index[7:1];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      table_pending <= 1'b0;
-    else
-      table_pending <= table_read;
+  // Take the valid, row and shift fields of each entry
+  for (genvar m = 0; m < 4; m++) begin : g_entry
+    assign entries[12*m +: 12] = {table_read_data[16*m + 15], table_read_data[16*m + 8 +: 4], table_read_data[16*m +: 7]};
   end
 
-  // Keep the valid, row and shift fields of each entry
-  for (genvar m = 0; m < 4; m++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (table_pending)
-        table_word[12*m +: 12] <= {table_read_data[16*m + 15], table_read_data[16*m + 8 +: 4], table_read_data[16*m +: 7]};
+  // Load entries 0 and 1 with the column, then 2 and 3, with a second copy
+  // of the shifts for the rotators. The table word is
+  // taken straight from the SRAM output, which holds it until the next
+  // column's read, at least one cycle after the second load.
+  always_ff @(posedge clk) begin
+    if (beat_valid && beat_index[0]) begin
+      entry_pair <= entries[23:0];
+      shift_copy <= {entries[18:12], entries[6:0]};
+    end else if (column_valid) begin
+      entry_pair <= entries[47:24];
+      shift_copy <= {entries[42:36], entries[30:24]};
     end
   end
 
@@ -189,7 +194,6 @@ module enc_intake #(
   end
 
   assign mac_valid = column_valid || second_phase;
-  assign mac_phase = second_phase;
 
   // Flag the context one cycle before its last accumulation, so that pass 1 reads the final rows
   assign accumulated = column_valid && column_last;
@@ -221,6 +225,6 @@ module enc_intake #(
     assign context_clear[c] = allocate && (CONTEXTS == 1 || allocate_context == 1'(c));
   end
 
-  assign idle = !in_codeword && !beat_valid && !table_pending && !column_valid && !second_phase;
+  assign idle = !in_codeword && !beat_valid && !column_valid && !second_phase;
 
 endmodule

@@ -6,9 +6,9 @@ module enc_mac #(
   input  logic                rst_n,
   input  logic                test_mode,
   input  logic [127:0]        column,
-  input  logic [47:0]         table_word,
+  input  logic [23:0]         entry_pair,
+  input  logic [1:0][6:0]     shift_copy,
   input  logic                mac_valid,
-  input  logic                mac_phase,
   input  logic                mac_context,
   input  logic [CONTEXTS-1:0] context_busy,
   input  logic [CONTEXTS-1:0] context_clear,
@@ -19,36 +19,57 @@ module enc_mac #(
 
   logic [11:0]  entry_first;
   logic [11:0]  entry_second;
+  logic [127:0] rotated_first;
+  logic [127:0] rotated_second;
   logic [127:0] term_first;
   logic [127:0] term_second;
-  logic [15:0]  row_hit_first;
-  logic [15:0]  row_hit_second;
+  logic [15:0]  hit_first;
+  logic [15:0]  hit_second;
+  logic         term_context;
   logic [127:0] context_data [0:CONTEXTS-1];
 
-  // Pick entries 0 and 1 in the first beat time, 2 and 3 in the second
-  assign entry_first = mac_phase ? table_word[35:24] : table_word[11:0];
-  assign entry_second = mac_phase ? table_word[47:36] : table_word[23:12];
+  assign entry_first = entry_pair[11:0];
+  assign entry_second = entry_pair[23:12];
 
-  enc_rotator u_rotator_first (
+  // Rotate the column by both entries
+  enc_rotator #(
+    .COPIES (2)
+  ) u_rotator_first (
     .data    (column),
-    .shift   (entry_first[6:0]),
-    .rotated (term_first)
+    .shift   ({shift_copy[0], entry_first[6:0]}),
+    .rotated (rotated_first)
   );
 
-  enc_rotator u_rotator_second (
+  enc_rotator #(
+    .COPIES (2)
+  ) u_rotator_second (
     .data    (column),
-    .shift   (entry_second[6:0]),
-    .rotated (term_second)
+    .shift   ({shift_copy[1], entry_second[6:0]}),
+    .rotated (rotated_second)
   );
+
+  always_ff @(posedge clk) begin
+    term_first <= rotated_first;
+    term_second <= rotated_second;
+    term_context <= mac_context;
+  end
 
   // Decode the target rows
-  assign row_hit_first = (mac_valid && entry_first[11]) ? (16'd1 << entry_first[10:7]) : 16'd0;
-  assign row_hit_second = (mac_valid && entry_second[11]) ? (16'd1 << entry_second[10:7]) : 16'd0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_first <= 16'd0;
+      hit_second <= 16'd0;
+    end else begin
+      hit_first <= (mac_valid && entry_first[11]) ? (16'd1 << entry_first[10:7]) : 16'd0;
+      hit_second <= (mac_valid && entry_second[11]) ? (16'd1 << entry_second[10:7]) : 16'd0;
+    end
+  end
 
+  // XOR the terms into the selected context
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     logic selected;
 
-    assign selected = (CONTEXTS == 1) || (mac_context == 1'(c));
+    assign selected = (CONTEXTS == 1) || (term_context == 1'(c));
 
     enc_context u_context (
       .clk         (clk),
@@ -56,8 +77,8 @@ module enc_mac #(
       .test_mode   (test_mode),
       .busy        (context_busy[c]),
       .clear       (context_clear[c]),
-      .hit_first   (selected ? row_hit_first : 16'd0),
-      .hit_second  (selected ? row_hit_second : 16'd0),
+      .hit_first   (selected ? hit_first : 16'd0),
+      .hit_second  (selected ? hit_second : 16'd0),
       .term_first  (term_first),
       .term_second (term_second),
       .read_row    (read_row),

@@ -21,7 +21,7 @@ module enc_output (
   output logic        idle
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
 
   logic              in_parity;
   logic [7:0]        issue_count;
@@ -35,13 +35,11 @@ module enc_output (
   logic [63:0]       entry_data [0:DEPTH-1];
   logic [DEPTH-1:0]  entry_last;
   logic [DEPTH-1:0]  entry_payload;
-  logic [1:0]        head;
-  logic [1:0]        tail;
-  logic [2:0]        count;
+  logic [DEPTH-1:0]  filled;
   logic              pop;
 
   // Issue 256 payload beats, then 32 parity beats
-  assign credit = ({1'b0, count} + {3'd0, pipe_valid}) < 4'(DEPTH);
+  assign credit = !filled[DEPTH-1] && !(filled[DEPTH-2] && pipe_valid);
   assign payload_read = !in_parity && readable && credit;
   assign parity_read = in_parity && parity_full && credit;
   assign issue = payload_read || parity_read;
@@ -81,36 +79,43 @@ module enc_output (
   // Free the parity register once its last beat has been read
   assign parity_consumed = pipe_valid && pipe_parity && pipe_last;
 
-  // Queue beats for the port
+  // Queue beats for the port, the oldest always in entry 0
   assign pop = out_valid && out_ready;
 
-  always_ff @(posedge clk) begin
-    if (pipe_valid) begin
-      entry_data[tail] <= pipe_parity ? parity_data : payload_data;
-      entry_last[tail] <= pipe_last;
-      entry_payload[tail] <= !pipe_parity;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic last_filled;
+    logic first_empty;
+
+    assign last_filled = filled[i] && (i == DEPTH - 1 || !filled[(i + 1) % DEPTH]);
+    assign first_empty = !filled[i] && (i == 0 || filled[(i + DEPTH - 1) % DEPTH]);
+
+    always_ff @(posedge clk) begin
+      if (pipe_valid && (pop ? last_filled : first_empty)) begin
+        entry_data[i] <= pipe_parity ? parity_data : payload_data;
+        entry_last[i] <= pipe_last;
+        entry_payload[i] <= !pipe_parity;
+      end else if (pop && i < DEPTH - 1) begin
+        entry_data[i] <= entry_data[(i + 1) % DEPTH];
+        entry_last[i] <= entry_last[(i + 1) % DEPTH];
+        entry_payload[i] <= entry_payload[(i + 1) % DEPTH];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head <= 2'd0;
-      tail <= 2'd0;
-      count <= 3'd0;
-    end else begin
-      if (pipe_valid)
-        tail <= tail + 2'd1;
-      if (pop)
-        head <= head + 2'd1;
-      count <= count + {2'd0, pipe_valid} - {2'd0, pop};
-    end
+    if (!rst_n)
+      filled <= '0;
+    else if (pipe_valid && !pop)
+      filled <= {filled[DEPTH-2:0], 1'b1};
+    else if (!pipe_valid && pop)
+      filled <= {1'b0, filled[DEPTH-1:1]};
   end
 
-  assign out_valid = rst_n && count != 3'd0;
-  assign out_data = entry_data[head];
-  assign out_last = entry_last[head];
-  assign payload_sent = pop && entry_payload[head];
-  assign codeword_sent = pop && entry_last[head];
-  assign idle = count == 3'd0 && !pipe_valid && !in_parity && issue_count == 8'd0;
+  assign out_valid = rst_n && filled[0];
+  assign out_data = entry_data[0];
+  assign out_last = entry_last[0];
+  assign payload_sent = pop && entry_payload[0];
+  assign codeword_sent = pop && entry_last[0];
+  assign idle = !filled[0] && !pipe_valid && !in_parity && issue_count == 8'd0;
 
 endmodule

@@ -5,8 +5,7 @@ module enc_parity_register (
   input  logic         shift_first,
   input  logic         shift_second,
   input  logic [3:0]   p1_bits,
-  input  logic         row_write,
-  input  logic [3:0]   row_index,
+  input  logic [13:0]  row_write,
   input  logic [127:0] row_data,
 
   output logic [127:0] p1_first,
@@ -29,7 +28,7 @@ module enc_parity_register (
   // Load each p2 row behind p1
   for (genvar i = 0; i < 14; i++) begin : g_p2
     always_ff @(posedge clk) begin
-      if (row_write && row_index == 4'(i))
+      if (row_write[i])
         blocks[i+2] <= row_data;
     end
   end

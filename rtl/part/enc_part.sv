@@ -60,7 +60,6 @@ module enc_part #(
   logic [1:0][6:0]     e_shift;
   logic                config_valid;
   logic                commit_mismatch;
-  logic                config_pending;
   logic                config_allowed;
 
   // Intake and accumulation
@@ -76,9 +75,9 @@ module enc_part #(
   logic                table_read;
   logic [6:0]          table_address;
   logic [127:0]        column;
-  logic [47:0]         table_word;
+  logic [23:0]         entry_pair;
+  logic [1:0][6:0]     shift_copy;
   logic                mac_valid;
-  logic                mac_phase;
   logic                mac_context;
   logic [CONTEXTS-1:0] context_busy;
   logic [CONTEXTS-1:0] context_clear;
@@ -103,11 +102,11 @@ module enc_part #(
   logic [5:0]          gap_read_address;
   logic                shift_first;
   logic                shift_second;
+  logic [3:0]          accumulator_row;
   logic [127:0]        accumulator;
   logic [255:0]        g;
   logic [127:0]        result;
-  logic                result_write;
-  logic [3:0]          result_row;
+  logic [13:0]         result_write;
   logic [3:0]          p1_bits;
   logic [127:0]        p1_first;
   logic [127:0]        p1_second;
@@ -140,7 +139,7 @@ module enc_part #(
   logic [3:0]          gap_sram_chip_enable;
   logic [3:0]          gap_sram_write_enable;
   logic [3:0][5:0]     gap_sram_address;
-  logic [255:0]        gap_sram_write_data;
+  logic [3:0][255:0]   gap_sram_write_data;
   logic [3:0][255:0]   gap_read_data;
   logic                column_chip_enable;
   logic [6:0]          column_address;
@@ -154,7 +153,14 @@ module enc_part #(
   assign scan_out = 8'd0;
 
   // Configuration
-  assign config_allowed = intake_idle && !(|context_busy) && !sequencer_running && !bist_request && !bist_granted;
+  // Registered, so a start in this cycle is excluded explicitly. Nothing
+  // else can make the partition busy in the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      config_allowed <= 1'b0;
+    else
+      config_allowed <= intake_idle && !(|context_busy) && !sequencer_running && !tag_write && !discard_event && !bist_request && !bist_granted;
+  end
 
   enc_config u_config (
     .clk             (clk),
@@ -164,7 +170,7 @@ module enc_part #(
     .cfg_target      (cfg_target),
     .cfg_address     (cfg_address),
     .cfg_data        (cfg_data),
-    .allowed         (config_allowed),
+    .allowed         (config_allowed && !bist_request),
     .bist_granted    (bist_granted),
     .column_write    (column_write),
     .column_address  (column_write_address),
@@ -180,8 +186,7 @@ module enc_part #(
     .e_valid         (e_valid),
     .e_shift         (e_shift),
     .config_valid    (config_valid),
-    .commit_mismatch (commit_mismatch),
-    .pending         (config_pending)
+    .commit_mismatch (commit_mismatch)
   );
 
   assign status_config_valid = config_valid;
@@ -206,7 +211,7 @@ module enc_part #(
     .in_channel          (in_channel),
     .in_last             (in_last),
     .cfg_valid           (cfg_valid),
-    .start_hold          (bist_request || bist_granted || config_pending),
+    .start_hold          (bist_request),
     .config_valid        (config_valid),
     .tag_full            (tag_full),
     .payload_sent        (payload_sent),
@@ -220,9 +225,9 @@ module enc_part #(
     .table_address       (table_address),
     .table_read_data     (column_read_data),
     .column              (column),
-    .table_word          (table_word),
+    .entry_pair          (entry_pair),
+    .shift_copy          (shift_copy),
     .mac_valid           (mac_valid),
-    .mac_phase           (mac_phase),
     .mac_context         (mac_context),
     .context_busy        (context_busy),
     .context_clear       (context_clear),
@@ -255,14 +260,14 @@ module enc_part #(
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .column        (column),
-    .table_word    (table_word),
+    .entry_pair    (entry_pair),
+    .shift_copy    (shift_copy),
     .mac_valid     (mac_valid),
-    .mac_phase     (mac_phase),
     .mac_context   (mac_context),
     .context_busy  (context_busy),
     .context_clear (context_clear),
     .read_context  (read_context),
-    .read_row      (fetch_row),
+    .read_row      (accumulator_row),
     .read_data     (accumulator)
   );
 
@@ -304,6 +309,7 @@ module enc_part #(
     .loop_first    (loop_first),
     .gap_row_write (gap_row_write),
     .parity_write  (parity_write),
+    .accumulator_row (accumulator_row),
     .accumulator   (accumulator),
     .t_shift       (t_shift),
     .b0_valid      (b0_valid),
@@ -316,8 +322,7 @@ module enc_part #(
     .p1_second     (p1_second),
     .g             (g),
     .result        (result),
-    .result_write  (result_write),
-    .result_row    (result_row)
+    .result_write  (result_write)
   );
 
   enc_gap_multiplier u_gap_multiplier (
@@ -344,7 +349,6 @@ module enc_part #(
     .shift_second (shift_second),
     .p1_bits      (p1_bits),
     .row_write    (result_write),
-    .row_index    (result_row),
     .row_data     (result),
     .p1_first     (p1_first),
     .p1_second    (p1_second),
@@ -388,7 +392,7 @@ module enc_part #(
   );
 
   // Memory test
-  assign drained = intake_idle && !(|context_busy) && !sequencer_running && !parity_full && unsent_empty && tag_empty && output_idle && !config_pending;
+  assign drained = intake_idle && !(|context_busy) && !sequencer_running && !parity_full && unsent_empty && tag_empty && output_idle;
 
   enc_bist_collar u_bist_collar (
     .clk                       (clk),
@@ -456,7 +460,7 @@ module enc_part #(
     .chip_enable  (gap_sram_chip_enable[0]),
     .write_enable (gap_sram_write_enable[0]),
     .address      (gap_sram_address[0]),
-    .write_data   (gap_sram_write_data),
+    .write_data   (gap_sram_write_data[0]),
     .read_data    (gap_read_data[0])
   );
 
@@ -465,7 +469,7 @@ module enc_part #(
     .chip_enable  (gap_sram_chip_enable[1]),
     .write_enable (gap_sram_write_enable[1]),
     .address      (gap_sram_address[1]),
-    .write_data   (gap_sram_write_data),
+    .write_data   (gap_sram_write_data[1]),
     .read_data    (gap_read_data[1])
   );
 
@@ -474,7 +478,7 @@ module enc_part #(
     .chip_enable  (gap_sram_chip_enable[2]),
     .write_enable (gap_sram_write_enable[2]),
     .address      (gap_sram_address[2]),
-    .write_data   (gap_sram_write_data),
+    .write_data   (gap_sram_write_data[2]),
     .read_data    (gap_read_data[2])
   );
 
@@ -483,7 +487,7 @@ module enc_part #(
     .chip_enable  (gap_sram_chip_enable[3]),
     .write_enable (gap_sram_write_enable[3]),
     .address      (gap_sram_address[3]),
-    .write_data   (gap_sram_write_data),
+    .write_data   (gap_sram_write_data[3]),
     .read_data    (gap_read_data[3])
   );
 

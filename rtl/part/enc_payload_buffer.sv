@@ -17,8 +17,8 @@ module enc_payload_buffer (
 );
 
   logic [8:0]  write_pointer;
-  logic [8:0]  commit_pointer;
   logic [8:0]  read_pointer;
+  logic [8:0]  available;
   logic        staged;
   logic [8:0]  staged_address;
   logic [63:0] staged_data;
@@ -50,18 +50,32 @@ module enc_payload_buffer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 9'd0;
-      commit_pointer <= 9'd0;
       read_pointer <= 9'd0;
     end else begin
       if (write_valid)
         write_pointer <= write_pointer + 9'd1;
-      commit_pointer <= commit_pointer + {8'd0, staged_commit} + {8'd0, direct_commit};
       if (read_request)
         read_pointer <= read_pointer + 9'd1;
     end
   end
 
-  assign readable = read_pointer != commit_pointer;
+  // Count the beats written to the SRAMs and not yet read. The readable flag
+  // is chosen from compares made ahead, to keep the read request out of them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      available <= 9'd0;
+      readable <= 1'b0;
+    end else begin
+      available <= available + {8'd0, staged_commit} + {8'd0, direct_commit} - {8'd0, read_request};
+      case ({staged_commit, direct_commit, read_request})
+        3'b000:  readable <= available != 9'd0;
+        3'b001:  readable <= available != 9'd1;
+        3'b011,
+        3'b101:  readable <= available != 9'd0;
+        default: readable <= 1'b1;
+      endcase
+    end
+  end
 
   // Drive both banks
   for (genvar b = 0; b < 2; b++) begin : g_bank

@@ -24,18 +24,31 @@ module enc_tag_queue (
     if (!rst_n) begin
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
-      count <= 3'd0;
     end else begin
       if (write)
         write_pointer <= write_pointer + 2'd1;
       if (pop)
         read_pointer <= read_pointer + 2'd1;
-      count <= count + {2'd0, write} - {2'd0, pop};
+    end
+  end
+
+  // Keep full and empty as flags, chosen from compares made ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 3'd0;
+      full <= 1'b0;
+      empty <= 1'b1;
+    end else if (write && !pop) begin
+      count <= count + 3'd1;
+      full <= count == 3'd3;
+      empty <= 1'b0;
+    end else if (!write && pop) begin
+      count <= count - 3'd1;
+      full <= 1'b0;
+      empty <= count == 3'd1;
     end
   end
 
   assign head_channel = channels[read_pointer];
-  assign full = count == 3'd4;
-  assign empty = count == 3'd0;
 
 endmodule
