@@ -24,6 +24,7 @@ module enc_output_steering (
   logic even_slice_ready;
   logic odd_slice_ready;
   logic valid_last;
+  logic transfer;
   logic local_rst_n;
   logic head_known;
   logic head_channel;
@@ -64,6 +65,10 @@ module enc_output_steering (
     end
   end
 
+  // Hand a beat to a slice only when the partition sees it taken. At a codeword start out_ready waits
+  // for both slices, so the addressed slice can be ready while the beat stays.
+  assign transfer = out_valid & out_ready;
+
   // Clear last while no beat is offered, so that ch_last is known from reset on
   assign valid_last = out_valid & out_last;
 
@@ -72,7 +77,7 @@ module enc_output_steering (
   ) u_even_slice (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (out_valid & ~out_channel),
+    .in_valid  (transfer & ~out_channel),
     .in_ready  (even_slice_ready),
     .in_data   ({valid_last, out_data}),
     .out_valid (even_valid),
@@ -85,7 +90,7 @@ module enc_output_steering (
   ) u_odd_slice (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (out_valid & out_channel),
+    .in_valid  (transfer & out_channel),
     .in_ready  (odd_slice_ready),
     .in_data   ({valid_last, out_data}),
     .out_valid (odd_valid),
