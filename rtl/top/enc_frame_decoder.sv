@@ -35,12 +35,13 @@ module enc_frame_decoder (
   localparam int BEAT_WIDTH = 79;
 
   logic                  local_rst_n;
+  logic                  parity_ok;
   logic                  codeword_ok;
   logic                  config_form_ok;
   logic                  config_range_ok;
   logic                  beat_valid;
   logic                  beat_ready;
-  logic [67:0]           beat;
+  logic [68:0]           beat;
   logic [63:0]           beat_data;
   logic                  beat_last;
   logic                  beat_codeword_ok;
@@ -66,23 +67,24 @@ module enc_frame_decoder (
   logic [BEAT_WIDTH-1:0] send_beat;
   logic                  send_config;
 
-  // Check every beat as a header ahead of the input register. The range term is ANDed in after the
-  // register to keep the adder off the path into the state machine.
+  // Check every beat as a header ahead of the input register. The parity and range terms are ANDed in
+  // after the register, so that neither the XOR tree nor the adder shares a cycle with the other checks.
   enc_header_check u_header_check (
     .header          (stream_data),
+    .parity_ok       (parity_ok),
     .codeword_ok     (codeword_ok),
     .config_form_ok  (config_form_ok),
     .config_range_ok (config_range_ok)
   );
 
   enc_skid_buffer #(
-    .WIDTH(68)
+    .WIDTH(69)
   ) u_input_stage (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (stream_valid),
     .in_ready  (stream_ready),
-    .in_data   ({config_range_ok, config_form_ok, codeword_ok, stream_last, stream_data}),
+    .in_data   ({parity_ok, config_range_ok, config_form_ok, codeword_ok, stream_last, stream_data}),
     .out_valid (beat_valid),
     .out_ready (beat_ready),
     .out_data  (beat)
@@ -90,8 +92,8 @@ module enc_frame_decoder (
 
   assign beat_data = beat[63:0];
   assign beat_last = beat[64];
-  assign beat_codeword_ok = beat[65];
-  assign beat_config_ok = beat[66] & beat[67];
+  assign beat_codeword_ok = beat[68] & beat[65];
+  assign beat_config_ok = beat[68] & beat[66] & beat[67];
 
   assign final_payload = (beat_index == 8'd255);
   assign final_config = (remaining == 12'd1);

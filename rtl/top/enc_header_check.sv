@@ -2,12 +2,13 @@
 
 module enc_header_check (
   input  logic [63:0] header,
+  output logic        parity_ok,
   output logic        codeword_ok,
   output logic        config_form_ok,
   output logic        config_range_ok
 );
 
-  logic        common_ok;
+  logic        fields_ok;
   logic [3:0]  kind;
   logic [1:0]  target;
   logic [9:0]  address;
@@ -22,9 +23,10 @@ module enc_header_check (
   assign count = header[29:18];
 
   // Check marker, reserved bits and even parity
-  assign common_ok = (header[63:48] == 16'hC5A3) & ~header[42] & (header[17:1] == 17'd0) & ~(^header);
+  assign fields_ok = (header[63:48] == 16'hC5A3) & ~header[42] & (header[17:1] == 17'd0);
+  assign parity_ok = ~(^header);
 
-  assign codeword_ok = common_ok & (kind == 4'h1) & (target == 2'd0) & (address == 10'd0) & (count == 12'd256);
+  assign codeword_ok = fields_ok & (kind == 4'h1) & (target == 2'd0) & (address == 10'd0) & (count == 12'd256);
 
   // Check the range. The limit of 1 for a commit also forces address 0 and count 1.
   assign end_address = {3'd0, address} + {1'd0, count};
@@ -41,6 +43,6 @@ module enc_header_check (
   assign config_range_ok = (count != 12'd0) & (end_address <= limit);
   assign alignment_ok = (target != 2'd1) | ((address[1:0] == 2'd0) & (count[1:0] == 2'd0));
 
-  assign config_form_ok = common_ok & (kind == 4'h2) & alignment_ok;
+  assign config_form_ok = fields_ok & (kind == 4'h2) & alignment_ok;
 
 endmodule
