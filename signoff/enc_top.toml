@@ -25,10 +25,18 @@ sdc = ["constraints/enc_top/bist.sdc"]
 # port gives 40% of the shift period in shift. The clocks and rst_n have
 # the drivers and loads of the other ports.
 [[timing.port]]
-name = "t*"
+name = "tms"
 input_ns = [0.0, 20.0]
-output_ns = [0.0, 10.0]
 driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 20.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 10.0]
 load_ff = 10.0
 
 [[timing.port]]
@@ -52,6 +60,22 @@ name = "*"
 modes = ["func", "bist"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# Crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["status_east", "u_tap.bist_request", "u_tap.gap_stress"]
+reason = "The status levels cross from clk to tck, and the BIST request and gap stress levels from tck to clk, each bit through its own two-flop synchronizer at the east edge. Each is a level that holds for many cycles of both clocks."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n is asynchronous and reaches only the reset synchronizers, which assert at once and release on the second clk edge."
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n resets the TAP asynchronously, as IEEE 1149.1 provides, with no synchronizer. The specification has tms held at 1 while trst_n rises, so the controller stays in Test-Logic-Reset whichever tck edge comes first and no register loads on the release."
 
 # Hardened partition
 [[macro]]
