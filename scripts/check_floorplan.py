@@ -701,9 +701,8 @@ def self_test():
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed designs to the floorplan and scan rules.")
     parser.add_argument("--level", choices=["enc_part", "enc_top", "all"], default="all")
-    parser.add_argument("--part-def", type=Path, default=ROOT / "build" / "enc_part" / "placed.def")
-    parser.add_argument("--part-floorplan", type=Path, default=ROOT / "build" / "enc_part" / "floorplan.def")
-    parser.add_argument("--top-def", type=Path, default=ROOT / "build" / "enc_top" / "placed.def")
+    parser.add_argument("--def", dest="placed", type=Path, help="placed DEF of the level (default build/LEVEL/placed.def)")
+    parser.add_argument("--floorplan-def", type=Path, help="partition DEF before repair (default floorplan.def beside --def)")
     parser.add_argument("--part-lef", type=Path, default=ROOT / "build" / "enc_part" / "enc_part.lef")
     parser.add_argument("--self-test", action="store_true", help="run the bad-input cases in tests/cases")
     arguments = parser.parse_args()
@@ -722,10 +721,15 @@ def main():
     report = Report()
     try:
         settings = read_settings()
+        if arguments.level == "all" and arguments.placed:
+            raise CheckError("--def needs --level enc_part or enc_top")
         if arguments.level in ("enc_part", "all"):
-            check_partition(arguments.part_def, arguments.part_floorplan, settings, report)
+            placed = arguments.placed or ROOT / "build" / "enc_part" / "placed.def"
+            floorplan = arguments.floorplan_def or placed.parent / "floorplan.def"
+            check_partition(placed, floorplan, settings, report)
         if arguments.level in ("enc_top", "all"):
-            check_top(arguments.top_def, arguments.part_lef, settings, report)
+            placed = arguments.placed or ROOT / "build" / "enc_top" / "placed.def"
+            check_top(placed, arguments.part_lef, settings, report)
     except CheckError as error:
         print(f"ERROR {error}")
         print("floorplan check FAIL")

@@ -4,6 +4,7 @@ source flow/common/platform.tcl
 source flow/common/settings.tcl
 source flow/common/procs.tcl
 source flow/common/scan_swap.tcl
+source flow/enc_part/settings.tcl
 
 # Read the design
 read_platform_lefs
@@ -19,20 +20,24 @@ lassign [count_cells scan] cell_count cell_area macro_area
 
 # Size the core at 62% of cells and macros, width twice the height, but
 # wide enough for the macro row along the north edge.
-set utilization 0.62
-set site_width 0.054
-set row_height 0.270
-set core_margin 1.35
-set gap_width 33.250
-set gap_height 46.800
-set payload_width 16.720
-set tree_channel_min 10.0
-set output_channel_min 10.0
-set back_gap 1.08
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+lassign [master_size fakeram7_64x256] gap_width gap_height
+lassign [master_size fakeram_256x64] payload_width
 
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set row_length [expr {4 * $gap_width + 2 * $payload_width + 2 * $tree_channel_min + $output_channel_min + 2 * $back_gap}]
-set width [expr {max(sqrt(2.0 * $core_area), $row_length)}]
+set width [expr {max(sqrt($aspect_ratio * $core_area), $row_length)}]
 set sites [expr {int(ceil($width / $site_width))}]
 set width [expr {$sites * $site_width}]
 set rows [expr {int(ceil($core_area / $width / $row_height))}]
@@ -109,7 +114,7 @@ foreach inst [concat $gap_srams [list $payload_even $payload_odd $column_table]]
 }
 
 # Cut rows around the macros and place taps
-tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Block channels too narrow for logic
@@ -150,8 +155,8 @@ set_io_pin_constraint -pin_names [get_ports {in_*}] -region $south_in
 set_io_pin_constraint -pin_names [get_ports {cfg_*}] -region $south_cfg
 set_io_pin_constraint -pin_names [get_ports {bist_* gap_stress status_* scan_* test_mode}] -region $south_test
 set_io_pin_constraint -pin_names [get_ports {out_*}] -region $north_out
-place_pin -pin_name clk -layer M5 -location "[expr {$middle - 1.0}] 0"
-place_pin -pin_name rst_n -layer M5 -location "[expr {$middle - 2.0}] 0"
+place_pin -pin_name clk -layer M5 -location "[expr {$middle - 1.0}] 0" -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location "[expr {$middle - 2.0}] 0" -force_to_die_boundary
 place_pins -hor_layers $pin_horizontal_layers($level) -ver_layers $vertical -corner_avoidance 2.0
 
 count_cells floorplan

@@ -3,6 +3,7 @@
 source flow/common/platform.tcl
 source flow/common/settings.tcl
 source flow/common/procs.tcl
+source flow/enc_part/settings.tcl
 
 set stage pdn
 if {[info exists ::env(IR_STAGE)]} {
@@ -23,7 +24,7 @@ foreach inst [[block] getInsts] {
 }
 if {$unplaced > 0} {
   puts "placing $unplaced cells for the estimate"
-  global_placement -skip_io -density 0.70
+  global_placement -skip_io -density $place_density
   detailed_placement
 }
 

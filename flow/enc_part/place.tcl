@@ -4,6 +4,7 @@ source flow/common/platform.tcl
 source flow/common/settings.tcl
 source flow/common/procs.tcl
 source flow/common/scan_stitch.tcl
+source flow/enc_part/settings.tcl
 
 read_platform_lefs
 read_platform_liberty SS
@@ -15,7 +16,7 @@ apply_routing_layers
 count_cells pdn
 
 # Place for timing
-global_placement -timing_driven -density 0.70
+global_placement -timing_driven -density $place_density
 count_cells global_placement
 
 # Stitch the scan chains by location
