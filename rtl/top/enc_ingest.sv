@@ -23,7 +23,7 @@ module enc_ingest #(
   assign in_ready = stage_ready[0];
   assign stage_data[0] = {in_last, in_data};
 
-  // Stage 0 is the slice at the west edge, the rest lie along the spine
+  // Chain the west edge slice and the spine stages
   for (genvar i = 0; i <= SPINE_STAGES; i++) begin : g_stage
     enc_skid_buffer #(
       .WIDTH(65)

@@ -13,7 +13,7 @@ module enc_read_return (
   logic         middle_valid;
   logic [319:0] middle_data;
 
-  // Run without reset, three cycles of low valid flush it
+  // Pipe valid without reset. Three cycles of low rr_in_valid empty it.
   always_ff @(posedge clk) begin
     west_valid <= in_valid;
     middle_valid <= west_valid;

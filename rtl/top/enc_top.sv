@@ -150,7 +150,6 @@ module enc_top (
   // The farthest partition is about 360 um from the BIST sequencer at the die centre
   localparam int LINK_STAGES = 2;
 
-  // Stream k feeds partition k, partition p drives channels 2p and 2p+1
   logic         rst_sync_n;
   logic [7:0]   stream_port_rst_n;
   logic [7:0]   channel_port_rst_n;
@@ -161,6 +160,7 @@ module enc_top (
   logic [7:0]   rst_part_n;
   logic         rst_control_n;
 
+  // Stream k feeds partition k, partition p drives channels 2p and 2p+1
   logic [7:0]   stream_valid;
   logic [7:0]   stream_ready;
   logic [63:0]  stream_data [8];
@@ -465,7 +465,7 @@ module enc_top (
 
   assign rr_out_valid = rr_valid & rr_port_rst_n;
 
-  // Thread the scan chains, the flow stitches the top level ones
+  // Thread chains 0 to 7 through the partitions. Chains 8 to 15 hold the top's own flops and are stitched in the flow.
   assign scan_out[7:0] = scan_chain[4];
   assign scan_out[15:8] = 8'd0;
 
