@@ -37,6 +37,9 @@ module enc_back_substitution (
   // Controls are copied for each 32-bit slice of the datapath
   localparam int SLICES = 4;
 
+  logic [6:0]             row_t_shift;
+  logic                   row_b0_valid;
+  logic [6:0]             row_b0_shift;
   logic [SLICES-1:0][1:0] side_kind_b;
   logic [SLICES-1:0]      side_valid_b;
   logic [SLICES-1:0][6:0] side_shift_b;
@@ -63,16 +66,30 @@ module enc_back_substitution (
   logic [127:0]           y;
 
   // Fetch the row's shifts
+  always_comb begin
+    row_t_shift = 7'd0;
+    row_b0_valid = 1'b0;
+    row_b0_shift = 7'd0;
+    for (int i = 0; i < 14; i++) begin
+      if (fetch_row == 4'(i)) begin
+        row_b0_valid = b0_valid[i];
+        row_b0_shift = b0_shift[i];
+        if (i > 0)
+          row_t_shift = t_shift[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     side_kind_b <= {SLICES{side_kind}};
     base_feedback_b <= {SLICES{base_feedback}};
     loop_first_b <= loop_first;
     row_b <= fetch_row;
-    t_shift_b <= (fetch_row >= 4'd1 && fetch_row <= 4'd13) ? t_shift[fetch_row] : 7'd0;
+    t_shift_b <= row_t_shift;
     case (side_kind)
       SIDE_FIRST: begin
-        side_valid_b <= {SLICES{fetch_row <= 4'd13 && b0_valid[fetch_row]}};
-        side_shift_b <= {SLICES{(fetch_row <= 4'd13) ? b0_shift[fetch_row] : 7'd0}};
+        side_valid_b <= {SLICES{row_b0_valid}};
+        side_shift_b <= {SLICES{row_b0_shift}};
       end
       SIDE_SECOND: begin
         side_valid_b <= {SLICES{b1_valid}};

@@ -156,9 +156,9 @@ module enc_intake #(
   end
 
   // Load entries 0 and 1 with the column, then 2 and 3, with a second copy
-  // of the shifts for the rotators. The table word is
-  // taken straight from the SRAM output, which holds it until the next
-  // column's read, at least one cycle after the second load.
+  // of the shifts for the rotators. The word comes straight from the SRAM
+  // output, which holds it until the next column's read returns, at least
+  // one cycle after the second load.
   always_ff @(posedge clk) begin
     if (beat_valid && beat_index[0]) begin
       entry_pair <= entries[23:0];
@@ -195,7 +195,8 @@ module enc_intake #(
 
   assign mac_valid = column_valid || second_phase;
 
-  // Flag the context one cycle before its last accumulation, so that pass 1 reads the final rows
+  // Flag the context while its last column is still in the MAC. The
+  // sequencer reads the first row three cycles later, after the last XOR.
   assign accumulated = column_valid && column_last;
   assign accumulated_context = mac_context;
 

@@ -39,8 +39,8 @@ module enc_parity_sequencer #(
   localparam logic [6:0] SHIFT_LAST      = 7'd82;
   localparam logic [6:0] PASS2_FIRST     = 7'd50;
   localparam logic [6:0] PASS2_HOLD      = 7'd63;
-  localparam logic [6:0] PASS2_FINISH    = 7'd83;
-  localparam logic [6:0] LAST_STEP       = 7'd86;
+  localparam logic [6:0] PASS2_FINISH    = 7'd82;
+  localparam logic [6:0] LAST_STEP       = 7'd85;
 
   localparam logic [1:0] SIDE_NONE   = 2'd0;
   localparam logic [1:0] SIDE_FIRST  = 2'd1;

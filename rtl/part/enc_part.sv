@@ -152,9 +152,9 @@ module enc_part #(
   // Chains are stitched in the layout
   assign scan_out = 8'd0;
 
-  // Configuration
-  // Registered, so a start in this cycle is excluded explicitly. Nothing
-  // else can make the partition busy in the next cycle.
+  // Allow configuration only while idle. The flag is registered, so a
+  // codeword start in this cycle is excluded explicitly, and nothing else
+  // can make the partition busy in the next cycle.
   always_ff @(posedge clk) begin
     if (!rst_n)
       config_allowed <= 1'b0;
@@ -299,30 +299,30 @@ module enc_part #(
   );
 
   enc_back_substitution u_back_substitution (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .fetch_row     (fetch_row),
-    .op_valid      (op_valid),
-    .side_kind     (side_kind),
-    .base_feedback (base_feedback),
-    .loop_enable   (loop_enable),
-    .loop_first    (loop_first),
-    .gap_row_write (gap_row_write),
-    .parity_write  (parity_write),
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .fetch_row       (fetch_row),
+    .op_valid        (op_valid),
+    .side_kind       (side_kind),
+    .base_feedback   (base_feedback),
+    .loop_enable     (loop_enable),
+    .loop_first      (loop_first),
+    .gap_row_write   (gap_row_write),
+    .parity_write    (parity_write),
     .accumulator_row (accumulator_row),
-    .accumulator   (accumulator),
-    .t_shift       (t_shift),
-    .b0_valid      (b0_valid),
-    .b0_shift      (b0_shift),
-    .b1_valid      (b1_valid),
-    .b1_shift      (b1_shift),
-    .e_valid       (e_valid),
-    .e_shift       (e_shift),
-    .p1_first      (p1_first),
-    .p1_second     (p1_second),
-    .g             (g),
-    .result        (result),
-    .result_write  (result_write)
+    .accumulator     (accumulator),
+    .t_shift         (t_shift),
+    .b0_valid        (b0_valid),
+    .b0_shift        (b0_shift),
+    .b1_valid        (b1_valid),
+    .b1_shift        (b1_shift),
+    .e_valid         (e_valid),
+    .e_shift         (e_shift),
+    .p1_first        (p1_first),
+    .p1_second       (p1_second),
+    .g               (g),
+    .result          (result),
+    .result_write    (result_write)
   );
 
   enc_gap_multiplier u_gap_multiplier (
