@@ -65,7 +65,9 @@ read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
 # delay is charged to every port path.
 set_clock_latency 0 [all_clocks]
 
-synthesize -effort high
+# Keep the inner stages and a reference, which guide the equivalence check
+synthesize -effort high -stages $out_dir/stages
+write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 puts "synth: writing $out_dir/1_synth.v"
 write_netlist $out_dir/1_synth.v
 
