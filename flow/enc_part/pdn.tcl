@@ -41,9 +41,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256} -halo 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# The column table draws 3 mW on a sixth of the area of a gap SRAM, and
-# at the floorplan its pins read the worst drop. Give it M5 straps
-# between those of the core grid.
+# The column table draws 3 mW on a quarter of the area of a gap SRAM and
+# reads the worst drop of the floorplan. Its own grid replaces the core's
+# M5 straps over it, so strap it at half the core pitch.
 define_pdn_grid -name column_table -voltage_domains CORE -macro -cells {fakeram7_128x64} -halo 2.0
 add_pdn_stripe -grid column_table -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid column_table -layers {M4 M5}

@@ -40,8 +40,9 @@ count_cells placed
 # Report at SS in func mode
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 2 -digits 1
-report_wns
-report_tns
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
