@@ -58,7 +58,7 @@ module enc_back_substitution (
   logic [127:0]           prepared;
   logic [SLICES-1:0]      loop_enable_c;
   logic [SLICES-1:0]      loop_first_c;
-  logic [SLICES-1:0][6:0] t_shift_c;
+  logic [2*SLICES-1:0][6:0] t_shift_c;
   logic                   parity_write_c;
   logic [3:0]             row_c;
 
@@ -155,9 +155,11 @@ module enc_back_substitution (
     end
   end
 
+  // Hold y between rows by rotating it by zero and adding zero, which keeps
+  // an enable mux out of the loop.
   always_ff @(posedge clk) begin
-    loop_first_c <= {SLICES{loop_first_b}};
-    t_shift_c <= {SLICES{t_shift_b}};
+    loop_first_c <= {SLICES{loop_first_b && loop_enable_b}};
+    t_shift_c <= {2*SLICES{loop_enable_b ? t_shift_b : 7'd0}};
     row_c <= row_b;
   end
 
@@ -173,7 +175,7 @@ module enc_back_substitution (
 
   // Single-cycle recurrence
   enc_rotator #(
-    .COPIES (SLICES)
+    .COPIES (2*SLICES)
   ) u_loop_rotator (
     .data    (y),
     .shift   (t_shift_c),
@@ -182,8 +184,7 @@ module enc_back_substitution (
 
   for (genvar q = 0; q < SLICES; q++) begin : g_loop
     always_ff @(posedge clk) begin
-      if (loop_enable_c[q])
-        y[32*q +: 32] <= prepared[32*q +: 32] ^ ({32{!loop_first_c[q]}} & loop_rotated[32*q +: 32]);
+      y[32*q +: 32] <= ({32{loop_enable_c[q]}} & prepared[32*q +: 32]) ^ ({32{!loop_first_c[q]}} & loop_rotated[32*q +: 32]);
     end
   end
 

@@ -32,7 +32,7 @@ module enc_intake #(
 
   output logic [127:0]        column,
   output logic [23:0]         entry_pair,
-  output logic [1:0][6:0]     shift_copy,
+  output logic [1:0][2:0][6:0] shift_copy,
   output logic                mac_valid,
   output logic                mac_context,
   output logic [CONTEXTS-1:0] context_busy,
@@ -155,17 +155,17 @@ module enc_intake #(
     assign entries[12*m +: 12] = {table_read_data[16*m + 15], table_read_data[16*m + 8 +: 4], table_read_data[16*m +: 7]};
   end
 
-  // Load entries 0 and 1 with the column, then 2 and 3, with a second copy
-  // of the shifts for the rotators. The word comes straight from the SRAM
+  // Load entries 0 and 1 with the column, then 2 and 3, with three more
+  // copies of the shifts for the rotators. The word comes straight from the SRAM
   // output, which holds it until the next column's read returns, at least
   // one cycle after the second load.
   always_ff @(posedge clk) begin
     if (beat_valid && beat_index[0]) begin
       entry_pair <= entries[23:0];
-      shift_copy <= {entries[18:12], entries[6:0]};
+      shift_copy <= {{3{entries[18:12]}}, {3{entries[6:0]}}};
     end else if (column_valid) begin
       entry_pair <= entries[47:24];
-      shift_copy <= {entries[42:36], entries[30:24]};
+      shift_copy <= {{3{entries[42:36]}}, {3{entries[30:24]}}};
     end
   end
 

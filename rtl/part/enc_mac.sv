@@ -7,7 +7,7 @@ module enc_mac #(
   input  logic                test_mode,
   input  logic [127:0]        column,
   input  logic [23:0]         entry_pair,
-  input  logic [1:0][6:0]     shift_copy,
+  input  logic [1:0][2:0][6:0] shift_copy,
   input  logic                mac_valid,
   input  logic                mac_context,
   input  logic [CONTEXTS-1:0] context_busy,
@@ -33,7 +33,7 @@ module enc_mac #(
 
   // Rotate the column by both entries
   enc_rotator #(
-    .COPIES (2)
+    .COPIES (4)
   ) u_rotator_first (
     .data    (column),
     .shift   ({shift_copy[0], entry_first[6:0]}),
@@ -41,7 +41,7 @@ module enc_mac #(
   );
 
   enc_rotator #(
-    .COPIES (2)
+    .COPIES (4)
   ) u_rotator_second (
     .data    (column),
     .shift   ({shift_copy[1], entry_second[6:0]}),

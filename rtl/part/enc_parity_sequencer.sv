@@ -24,8 +24,8 @@ module enc_parity_sequencer #(
 
   output logic                gap_read,
   output logic [5:0]          gap_address,
-  output logic                shift_first,
-  output logic                shift_second
+  output logic [3:0]          shift_first,
+  output logic [3:0]          shift_second
 );
 
   // Steps of one codeword, counted from the first accumulator fetch
@@ -120,16 +120,16 @@ module enc_parity_sequencer #(
       gap_row_write <= 2'd0;
       parity_write <= 1'b0;
       gap_read <= 1'b0;
-      shift_first <= 1'b0;
-      shift_second <= 1'b0;
+      shift_first <= 4'd0;
+      shift_second <= 4'd0;
     end else begin
       op_valid <= pass1 || fold || pass2 || finish;
       loop_enable <= pass1 || (pass2 && next_step != PASS2_HOLD) || finish;
       gap_row_write <= {fold && next_step == FOLD_LAST, fold && next_step == FOLD_FIRST};
       parity_write <= (pass2 && next_step != PASS2_HOLD) || finish;
       gap_read <= next_running && next_step >= GAP_READ_FIRST && next_step <= GAP_READ_LAST;
-      shift_first <= next_running && next_step >= SHIFT_FIRST && next_step < SHIFT_MIDDLE;
-      shift_second <= next_running && next_step >= SHIFT_MIDDLE && next_step <= SHIFT_LAST;
+      shift_first <= {4{next_running && next_step >= SHIFT_FIRST && next_step < SHIFT_MIDDLE}};
+      shift_second <= {4{next_running && next_step >= SHIFT_MIDDLE && next_step <= SHIFT_LAST}};
     end
   end
 

@@ -76,7 +76,7 @@ module enc_part #(
   logic [6:0]          table_address;
   logic [127:0]        column;
   logic [23:0]         entry_pair;
-  logic [1:0][6:0]     shift_copy;
+  logic [1:0][2:0][6:0] shift_copy;
   logic                mac_valid;
   logic                mac_context;
   logic [CONTEXTS-1:0] context_busy;
@@ -100,8 +100,8 @@ module enc_part #(
   logic                parity_write;
   logic                gap_read;
   logic [5:0]          gap_read_address;
-  logic                shift_first;
-  logic                shift_second;
+  logic [3:0]          shift_first;
+  logic [3:0]          shift_second;
   logic [3:0]          accumulator_row;
   logic [127:0]        accumulator;
   logic [255:0]        g;
