@@ -23,3 +23,12 @@ PNR_PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 # Simulation and equivalence
 SIM = poppy sim
 EQCHECK = eqcheck
+
+# Synthesized netlist against the RTL, from the synthesis folder's reference
+define EQUIVALENCE_PART
+python3 tools/equivalence.py enc_part build/enc_part/1_synth.v
+endef
+
+define EQUIVALENCE_TOP
+python3 tools/equivalence.py enc_top build/enc_top/1_synth.v
+endef
