@@ -1,5 +1,5 @@
 # Partition sign-off
-include = "signoff/enc_part.limits.toml"
+include = ["signoff/enc_part.limits.toml", "signoff/enc_part.feeds.toml"]
 design = "designs/enc_part.json"
 
 [files]
@@ -57,3 +57,5 @@ reason = "The layout flow swaps the flops for scan flops and stitches the chains
 
 [power]
 workload = "test=virus_workload"
+# The feed points are where the top's M7 straps land on the partition's M6
+# pins, at the strap pitch of the two grids, not the whole pins.

@@ -1,5 +1,5 @@
 # Top-level sign-off
-include = "signoff/enc_top.limits.toml"
+include = ["signoff/enc_top.limits.toml", "signoff/enc_top.bumps.toml"]
 design = "designs/enc_top.json"
 
 [files]
@@ -105,27 +105,9 @@ reason = "The layout flow swaps the flops for scan flops and stitches the chains
 
 [power]
 workload = "test=virus_workload"
-# Bumps of the 950 x 278 um die on a 50 um grid, VDD and VSS by column
-sources.VDD = [
-    ["M9", 25.0, 39.0], ["M9", 25.0, 89.0], ["M9", 25.0, 139.0], ["M9", 25.0, 189.0], ["M9", 25.0, 239.0],
-    ["M9", 125.0, 39.0], ["M9", 125.0, 89.0], ["M9", 125.0, 139.0], ["M9", 125.0, 189.0], ["M9", 125.0, 239.0],
-    ["M9", 225.0, 39.0], ["M9", 225.0, 89.0], ["M9", 225.0, 139.0], ["M9", 225.0, 189.0], ["M9", 225.0, 239.0],
-    ["M9", 325.0, 39.0], ["M9", 325.0, 89.0], ["M9", 325.0, 139.0], ["M9", 325.0, 189.0], ["M9", 325.0, 239.0],
-    ["M9", 425.0, 39.0], ["M9", 425.0, 89.0], ["M9", 425.0, 139.0], ["M9", 425.0, 189.0], ["M9", 425.0, 239.0],
-    ["M9", 525.0, 39.0], ["M9", 525.0, 89.0], ["M9", 525.0, 139.0], ["M9", 525.0, 189.0], ["M9", 525.0, 239.0],
-    ["M9", 625.0, 39.0], ["M9", 625.0, 89.0], ["M9", 625.0, 139.0], ["M9", 625.0, 189.0], ["M9", 625.0, 239.0],
-    ["M9", 725.0, 39.0], ["M9", 725.0, 89.0], ["M9", 725.0, 139.0], ["M9", 725.0, 189.0], ["M9", 725.0, 239.0],
-    ["M9", 825.0, 39.0], ["M9", 825.0, 89.0], ["M9", 825.0, 139.0], ["M9", 825.0, 189.0], ["M9", 825.0, 239.0],
-    ["M9", 925.0, 39.0], ["M9", 925.0, 89.0], ["M9", 925.0, 139.0], ["M9", 925.0, 189.0], ["M9", 925.0, 239.0],
-]
-sources.VSS = [
-    ["M9", 75.0, 39.0], ["M9", 75.0, 89.0], ["M9", 75.0, 139.0], ["M9", 75.0, 189.0], ["M9", 75.0, 239.0],
-    ["M9", 175.0, 39.0], ["M9", 175.0, 89.0], ["M9", 175.0, 139.0], ["M9", 175.0, 189.0], ["M9", 175.0, 239.0],
-    ["M9", 275.0, 39.0], ["M9", 275.0, 89.0], ["M9", 275.0, 139.0], ["M9", 275.0, 189.0], ["M9", 275.0, 239.0],
-    ["M9", 375.0, 39.0], ["M9", 375.0, 89.0], ["M9", 375.0, 139.0], ["M9", 375.0, 189.0], ["M9", 375.0, 239.0],
-    ["M9", 475.0, 39.0], ["M9", 475.0, 89.0], ["M9", 475.0, 139.0], ["M9", 475.0, 189.0], ["M9", 475.0, 239.0],
-    ["M9", 575.0, 39.0], ["M9", 575.0, 89.0], ["M9", 575.0, 139.0], ["M9", 575.0, 189.0], ["M9", 575.0, 239.0],
-    ["M9", 675.0, 39.0], ["M9", 675.0, 89.0], ["M9", 675.0, 139.0], ["M9", 675.0, 189.0], ["M9", 675.0, 239.0],
-    ["M9", 775.0, 39.0], ["M9", 775.0, 89.0], ["M9", 775.0, 139.0], ["M9", 775.0, 189.0], ["M9", 775.0, 239.0],
-    ["M9", 875.0, 39.0], ["M9", 875.0, 89.0], ["M9", 875.0, 139.0], ["M9", 875.0, 189.0], ["M9", 875.0, 239.0],
-]
+
+# The bump feed points come from the top's power grid stage, which writes them
+# for the layout it builds. The committed copy must equal the rebuilt one.
+[[rebuilt]]
+committed = "signoff/enc_top.bumps.toml"
+built = "build/enc_top/bumps.toml"
