@@ -33,7 +33,47 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "enc_top_tb",
+    "files": [
+      "rtl/common/enc_sync.sv",
+      "rtl/common/enc_reset_sync.sv",
+      "rtl/top/enc_bist_sequencer.sv",
+      "rtl/top/enc_frame_decoder.sv",
+      "rtl/top/enc_header_check.sv",
+      "rtl/top/enc_ingest.sv",
+      "rtl/top/enc_output_steering.sv",
+      "rtl/top/enc_partition_link.sv",
+      "rtl/top/enc_read_return.sv",
+      "rtl/top/enc_skid_buffer.sv",
+      "rtl/top/enc_tap.sv",
+      "rtl/top/enc_top.sv",
+      "tb/enc_top_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=virus_workload",
+      "+test=channels +seed=1",
+      "+test=channels +seed=2",
+      "+test=config",
+      "+test=malformed",
+      "+test=reset_traffic",
+      "+test=reset_tap",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=255",
+      "+test=bist_traffic",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/encoder.py",
   "macros": [

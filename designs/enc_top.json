@@ -57,7 +57,34 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "enc_top_tb",
+    "files": [
+      "tb/enc_top_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=virus_workload",
+      "+test=channels +seed=1",
+      "+test=channels +seed=2",
+      "+test=config",
+      "+test=malformed",
+      "+test=reset_traffic",
+      "+test=reset_tap",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=255",
+      "+test=bist_traffic",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/encoder.py",
   "macros": [

@@ -336,7 +336,30 @@ module enc_top_tb;
     end
   endfunction
 
+  // Fill with a sentinel first, so that a short or missing file shows
   task automatic load_vectors();
+    localparam logic [63:0] SENTINEL = 64'hBAD0_BAD0_BAD0_BAD0;
+    string names [10];
+    names = '{"code_a_config", "code_b_config", "code_a_h", "code_b_h", "code_a_cw", "code_b_cw",
+              "code_a_virus", "code_a_short", "code_a_column0_bad", "code_a_column0"};
+    foreach (names[i]) begin
+      int fd;
+      fd = $fopen({"tests/cases/", names[i], ".hex"}, "r");
+      if (fd == 0)
+        fail($sformatf("vector file tests/cases/%s.hex missing", names[i]));
+      else
+        $fclose(fd);
+    end
+    code_a_config[CODE_A_CONFIG_WORDS - 1] = SENTINEL;
+    code_b_config[CODE_B_CONFIG_WORDS - 1] = SENTINEL;
+    code_a_h[CODE_A_H_WORDS - 1] = SENTINEL;
+    code_b_h[CODE_B_H_WORDS - 1] = SENTINEL;
+    code_a_cw[CODE_A_CW_WORDS - 1] = SENTINEL;
+    code_b_cw[CODE_B_CW_WORDS - 1] = SENTINEL;
+    code_a_virus[CODE_A_VIRUS_WORDS - 1] = SENTINEL;
+    code_a_short[CODE_A_SHORT_WORDS - 1] = SENTINEL;
+    code_a_column0_bad[CODE_A_COLUMN0_BAD_WORDS - 1] = SENTINEL;
+    code_a_column0[CODE_A_COLUMN0_WORDS - 1] = SENTINEL;
     $readmemh("tests/cases/code_a_config.hex", code_a_config);
     $readmemh("tests/cases/code_b_config.hex", code_b_config);
     $readmemh("tests/cases/code_a_h.hex", code_a_h);
@@ -347,6 +370,13 @@ module enc_top_tb;
     $readmemh("tests/cases/code_a_short.hex", code_a_short);
     $readmemh("tests/cases/code_a_column0_bad.hex", code_a_column0_bad);
     $readmemh("tests/cases/code_a_column0.hex", code_a_column0);
+    if (code_a_config[CODE_A_CONFIG_WORDS - 1] === SENTINEL || code_b_config[CODE_B_CONFIG_WORDS - 1] === SENTINEL
+        || code_a_h[CODE_A_H_WORDS - 1] === SENTINEL || code_b_h[CODE_B_H_WORDS - 1] === SENTINEL
+        || code_a_cw[CODE_A_CW_WORDS - 1] === SENTINEL || code_b_cw[CODE_B_CW_WORDS - 1] === SENTINEL
+        || code_a_virus[CODE_A_VIRUS_WORDS - 1] === SENTINEL || code_a_short[CODE_A_SHORT_WORDS - 1] === SENTINEL
+        || code_a_column0_bad[CODE_A_COLUMN0_BAD_WORDS - 1] === SENTINEL
+        || code_a_column0[CODE_A_COLUMN0_WORDS - 1] === SENTINEL)
+      fail("a vector file is shorter than its count in vectors.svh");
     load_h(CODE_A, CODE_A_H_WORDS);
     load_h(CODE_B, CODE_B_H_WORDS);
 
@@ -875,18 +905,24 @@ module enc_top_tb;
     tap_run(2, width, data_in, update_mark, data_out);
   endtask
 
-  task automatic read_status(output logic [35:0] status);
+  // STATUS is read only, so a short scan that stops after the BIST bits is
+  // as good as a full one and saves 24 TCK cycles.
+  task automatic read_status(output logic [35:0] status, input int width = 36);
     logic [63:0] captured;
     tap_select(IR_STATUS);
-    tap_shift_dr(36, 64'd0, captured);
+    tap_shift_dr(width, 64'd0, captured);
     status = captured[35:0];
     if (tap_abort)
       return;
     if ($isunknown(status))
       fail($sformatf("STATUS has unknown bits: %b", status));
-    note($sformatf("STATUS running %b done %b fail %b served %b fail per partition %h frame error %h discard %h config valid %h",
-                   status[0], status[1], status[2], status[3], status[11:4], status[19:12],
-                   status[27:20], status[35:28]));
+    if (width < 36)
+      note($sformatf("STATUS running %b done %b fail %b served %b fail per partition %h",
+                     status[0], status[1], status[2], status[3], status[11:4]));
+    else
+      note($sformatf("STATUS running %b done %b fail %b served %b fail per partition %h frame error %h discard %h config valid %h",
+                     status[0], status[1], status[2], status[3], status[11:4], status[19:12],
+                     status[27:20], status[35:28]));
   endtask
 
   task automatic write_control(input logic request, input logic stress, output logic [1:0] previous);
@@ -916,13 +952,13 @@ module enc_top_tb;
     note("BIST requested");
   endtask
 
-  // Poll STATUS until done, then return a second read, as the fail bits
-  // cross separately from done.
+  // Poll STATUS until done, then return a second, full read, as the fail
+  // bits cross separately from done.
   task automatic wait_march(input int limit_reads, output logic [35:0] status);
     int reads;
     reads = 0;
     do begin
-      read_status(status);
+      read_status(status, 12);
       reads++;
     end while (!(status[1] && !status[0]) && reads < limit_reads);
     if (!status[1] || status[0])
@@ -1320,9 +1356,17 @@ module enc_top_tb;
     request_march();
     wait (reset_process_done);
 
-    // Let any March finish, then judge the outcome
-    wait_cycles(MARCH_CYCLES + 600);
-    read_status(status);
+    // A March that should not run would still be running here
+    wait_cycles(600);
+    read_status(status, 12);
+    // An allowed March that is not required is cut short by the next case
+    if (status[0]) begin
+      if (!done_allowed)
+        fail($sformatf("%s: a March started after the reset", label));
+      if (!done_required)
+        return;
+      wait_march(6, status);
+    end
     if (status[0])
       fail($sformatf("%s: BIST still running", label));
     if (status[2] || status[11:4] != 0)
@@ -1416,7 +1460,7 @@ module enc_top_tb;
         for (int offset = 0; offset < 4; offset++) begin
           bit done_required;
           bit done_allowed;
-          if (origin == 2 && (offset < 2 || (kind != RESET_TRST && offset > 2)))
+          if (origin == 2 && offset < 2)
             continue;
           done_allowed = (kind == RESET_TRST) || (kind == RESET_RST && origin == 0);
           done_required = (kind == RESET_TRST && origin == 2);
