@@ -138,13 +138,15 @@ set_io_pin_constraint -pin_names [ports_matching rr_out_*] -region right:$spine_
 
 # Give each ingest stream a band of the west edge, in0 at the top
 set band [expr {($die_height - $core_margin - $spine_top) / 4}]
+set stream_bands {}
 for {set stream 0} {$stream < 4} {incr stream} {
   set top [expr {$die_height - $core_margin - $stream * $band}]
-  set_io_pin_constraint -pin_names [ports_matching in${stream}_*] \
-    -region left:[format %.3f-%.3f [expr {$top - $band}] $top]
+  dict set stream_bands $stream [list [expr {$top - $band}] $top]
   set bottom [expr {$core_margin + $stream * $band}]
-  set_io_pin_constraint -pin_names [ports_matching in[expr {7 - $stream}]_*] \
-    -region left:[format %.3f-%.3f $bottom [expr {$bottom + $band}]]
+  dict set stream_bands [expr {7 - $stream}] [list $bottom [expr {$bottom + $band}]]
+}
+dict for {stream range} $stream_bands {
+  set_io_pin_constraint -pin_names [ports_matching in${stream}_*] -region left:[format %.3f-%.3f {*}$range]
 }
 
 # Put the test access port above the spine and scan below it
@@ -155,6 +157,80 @@ set_io_pin_constraint -pin_names [ports_matching scan_* test_mode] \
 
 # Keep M6 and M7 for the grid at the edges
 place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer -corner_avoidance $core_margin
+
+# Swap the flops for scan flops
+# Swap before fencing, because the swap rebuilds each flop and a rebuilt
+# flop leaves its group.
+source flow/common/scan_swap.tcl
+swap_scan_flops [[block] findNet scan_en]
+
+# Fence a group of registers into a box
+# The fence holds a slice at its edge, where the placer would otherwise
+# spread it along the chain of stages. Buffers that repair adds stay
+# outside, so each fence covers only part of its column.
+proc fence_instances {name box patterns} {
+  set region [odb::dbRegion_create [block] $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [[block] getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[regexp -- $pattern $inst_name]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "fence $name holds no instance"
+  }
+  puts [format "floorplan: fence %s holds %d cells in %.1f %.1f %.1f %.1f" $name $members {*}$box]
+}
+
+# Fence each stream's west slice beside its pins
+set west_fence [list $core_margin [expr {$core_margin + $edge_fence_width}]]
+for {set stream 0} {$stream < 8} {incr stream} {
+  lassign [dict get $stream_bands $stream] y0 y1
+  fence_instances west_slice_$stream [list {*}[lindex $west_fence 0] $y0 [lindex $west_fence 1] $y1] [list \
+    "^g_stream\\\[$stream\\\]\\.u_ingest\\.g_stage\\\[0\\\]\\." \
+    "^g_stream_port_reset\\\[$stream\\\]\\."]
+}
+
+# Fence the three read-return stages
+set die_right [expr {$die_width - $core_margin}]
+fence_instances read_return_west [list $core_margin $spine_bottom [lindex $west_fence 1] $spine_top] \
+  {{^u_read_return\.west_}}
+set spine_low [expr {$strip + $part_height + $macro_halo}]
+set spine_high [expr {$strip + $part_height + $spine - $macro_halo}]
+fence_instances read_return_middle [list [expr {$centre_x - $middle_fence_width / 2}] $spine_low \
+  [expr {$centre_x + $middle_fence_width / 2}] $spine_high] {{^u_read_return\.middle_}}
+fence_instances read_return_east [list [expr {$die_right - $edge_fence_width}] $spine_bottom $die_right $spine_top] \
+  {{^u_read_return\.out_} {^u_rr_port_reset_sync\.}}
+
+# Fence the spine stages at even steps toward the far column
+# Left free, the placer bunches a stream's stages near the west edge and
+# leaves the longest hop, with the header checks behind it, into the
+# decoder. Stage i of every stream shares one fence, north streams in the
+# north half of the spine.
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+set start [expr {$core_margin + $edge_fence_width / 2}]
+lassign [dict get $part_boxes u_part3] x0 - x1
+set step [expr {(($x0 + $x1) / 2 - $start) / 4}]
+for {set stage 1} {$stage <= 3} {incr stage} {
+  set x [expr {$start + $stage * $step}]
+  set west [expr {$x - $stage_fence_width / 2}]
+  set east [expr {$x + $stage_fence_width / 2}]
+  foreach half {north south} first {0 4} rows [list [list $spine_middle $spine_high] [list $spine_low $spine_middle]] {
+    set patterns {}
+    for {set stream [expr {$first + $stage}]} {$stream < $first + 4} {incr stream} {
+      lappend patterns "^g_stream\\\[$stream\\\]\\.u_ingest\\.g_stage\\\[$stage\\\]\\."
+    }
+    fence_instances spine_stage_${stage}_$half [list $west [lindex $rows 0] $east [lindex $rows 1]] $patterns
+  }
+}
 
 # Cut the rows and drop those in closed channels
 cut_rows -endcap_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -175,10 +251,6 @@ puts "floorplan: $dropped rows dropped in closed channels"
 # Insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# Swap the flops for scan flops
-source flow/common/scan_swap.tcl
-swap_scan_flops [[block] findNet scan_en]
 
 count_cells floorplan
 save_stage floorplan

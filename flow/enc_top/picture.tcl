@@ -9,14 +9,17 @@ read_platform_lefs
 read_lef $part_lef
 read_def [build_file $::env(STAGE).def]
 
-# Show cells and macros over the upper grid only
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M7 M8 M9} {
-  gui::set_display_controls "Layers/$layer" visible false
-}
-gui::set_display_controls "Instances/*" visible true
+# Show the cells and partitions without the grid
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Blockages/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
-gui::set_display_controls "Blockages/*" visible true
+gui::set_display_controls "Misc/Instances/Pins" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+
+# Shade the cell density, since single cells vanish at this scale
+gui::set_heatmap Placement rebuild
+gui::set_display_controls "Heat Maps/Placement Density" visible true
 
 set image $::env(IMAGE)
 file mkdir [file dirname $image]

@@ -7,7 +7,7 @@ if {[info exists ::env(PART_VIEWS)]} {
   set part_views build/enc_part
 }
 set part_lef $part_views/enc_part.lef
-set part_lib $part_views/enc_part_SS.lib
+set part_lib $part_views/enc_part_ss.lib
 
 # Constraints of the func mode
 if {[info exists ::env(SDC)]} {
@@ -29,6 +29,11 @@ set spine 40.5
 set strip 10.8
 set core_margin 1.08
 set tap_distance 25
+
+# Fences for the edge and middle register slices
+set edge_fence_width 8.1
+set middle_fence_width 21.6
+set stage_fence_width 21.6
 
 # Pins
 set pin_horizontal_layer M4
