@@ -1,0 +1,140 @@
+# Top power grid
+
+source flow/common/settings.tcl
+source flow/common/platform.tcl
+source flow/common/procs.tcl
+source flow/enc_top/settings.tcl
+
+read_db [build_file floorplan.odb]
+
+# Connect supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Size the grid from the drop budget
+# The top may drop 2.0% of 0.7 V (14 mV) on each rail at 1.0 times the
+# virus power. A partition draws 76 mW (3.0 W/mm2), so a VDD bump, one in
+# each 100 x 50 um cell of the bump grid, carries about 21 mA.
+#   M8 and M9: 1.6 um straps every 5.4 um per net give 1.35 ohm a square
+#   per net. Spreading from a 16 um pad over the bump's cell costs
+#   I R / 2 pi times (ln(40 / 8) - 0.5), about 5 mV.
+#   M7: 0.544 um straps on the partition pitch land on every partition M6
+#   pin. Fed by M8 every 5.4 um, a strap drops under 0.2 mV.
+#   V6: six cuts (8.2 ohm each) carry 0.3 mA where M7 meets an M6 pin.
+#   M5 and M6: the register slices in the spine and edge columns switch
+#   every cycle under the virus load and feed on M1 and M2 rails. At
+#   10.8 um per net the floorplan estimate read 4.9%, at 5.4 um 2.5%, so
+#   5.4 um is kept. M6 then takes about 15% of the spine's M6 tracks.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $top_m7_strap_pitch -offset 1.35
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 5.4 -offset 1.35
+
+# Join the layers
+# Cuts between M6 and M7 stand 0.34 um apart across the strap, because
+# the default array breaks the V6 spacing rule. M8 to M9 needs the wider
+# pitch for the same reason.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Land M7 on the partitions' M6 pins
+define_pdn_grid -macro -name partition -cells enc_part -halo $macro_halo -voltage_domains CORE
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -dont_require_terminals
+}
+
+# Lay the bumps on a grid over the die
+# Columns alternate VDD and VSS, starting with VDD at the west edge.
+set die [[block] getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set columns [expr {round($die_width / $bump_pitch)}]
+set rows [expr {round($die_height / $bump_pitch)}]
+set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+puts [format "pdn: %d x %d bumps at %.1f um, first at %.3f %.3f" $columns $rows $bump_pitch $first_x $first_y]
+
+# Collect the M9 straps of each net
+foreach net {VDD VSS} {
+  set straps($net) {}
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      lappend straps($net) [list [ord::dbu_to_microns [$wire xMin]] [ord::dbu_to_microns [$wire xMax]] \
+        [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]]
+    }
+  }
+}
+
+# Feed each bump at points on its own straps under the pad
+# A single point at the bump centre reads about twice the drop of the
+# real pad on thin M9, so every strap of the net under the pad gets a
+# point every 4 um along it.
+set half_pad [expr {$bump_pad / 2}]
+set bump_count(VDD) 0
+set bump_count(VSS) 0
+foreach net {VDD VSS} {
+  set points($net) {}
+}
+for {set column 0} {$column < $columns} {incr column} {
+  set net [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
+  set x [expr {$first_x + $column * $bump_pitch}]
+  for {set row 0} {$row < $rows} {incr row} {
+    set y [expr {$first_y + $row * $bump_pitch}]
+    set fed 0
+    foreach strap $straps($net) {
+      lassign $strap x0 x1 y0 y1
+      set strap_x [expr {($x0 + $x1) / 2}]
+      if {abs($strap_x - $x) > $half_pad} {
+        continue
+      }
+      foreach offset {-6 -2 2 6} {
+        set point_y [expr {$y + $offset}]
+        if {$point_y > $y0 && $point_y < $y1} {
+          lappend points($net) [list $strap_x $point_y]
+          incr fed
+        }
+      }
+    }
+    if {$fed == 0} {
+      error [format "bump at %.3f %.3f has no %s strap under it" $x $y $net]
+    }
+    incr bump_count($net)
+  }
+}
+
+# Write the sources for sign-off and for the drop estimate
+set toml [open [build_file bumps.toml] w]
+puts $toml "# Bumps of enc_top: $bump_count(VDD) VDD and $bump_count(VSS) VSS, $bump_pitch um pitch"
+puts $toml "\[power\]"
+foreach net {VDD VSS} {
+  set entries {}
+  foreach point $points($net) {
+    lappend entries [format {["M9", %.3f, %.3f]} {*}$point]
+  }
+  puts $toml "sources.$net = \[\n  [join $entries ",\n  "]\n\]"
+  set vsrc [open [build_file bumps_$net.vsrc] w]
+  foreach point $points($net) {
+    puts $vsrc [format "%.3f, %.3f, 1.0, %.2f" {*}$point [expr {$net eq "VDD" ? 0.7 : 0.0}]]
+  }
+  close $vsrc
+  puts "pdn: $net $bump_count($net) bumps, [llength $points($net)] feed points"
+}
+close $toml
+
+save_stage pdn
