@@ -28,6 +28,10 @@ TOP_WEST = re.compile(r"^(in\d+_|rr_in_)")
 TOP_EAST = re.compile(r"^(rr_out_|tck$|tms$|tdi$|tdo$|trst_n$|scan_en$|test_mode$|scan_in|scan_out)")
 TOP_CHANNEL = re.compile(r"^ch(\d+)_")
 
+# Scan is full scan with the TAP excluded. The TAP's flops and the reset and
+# status synchronizers have asynchronous resets, so they have no scan twin.
+TOP_SCAN_EXCLUDED = re.compile(r"(^u_tap\.|sync\.)")
+
 
 class CheckError(Exception):
     pass
@@ -405,10 +409,14 @@ def follow_chain(design, start_net, out_port, masters):
             raise CheckError(f"scan flop {flop} has no QN net")
 
 
-def check_scan(design, chains, report):
+def check_scan(design, chains, report, excluded=None):
     masters = {name: component[0] for name, component in design.components.items()}
     plain = [name for name, master in masters.items() if is_plain_flop(master)]
     scan = [name for name, master in masters.items() if master.startswith("SDF")]
+    if excluded:
+        kept = [name for name in plain if masters[name].startswith("DFFASR") and excluded.search(name)]
+        print(f"  info {len(kept)} flops with an asynchronous set or reset stay out of scan (TAP and synchronizers)")
+        plain = [name for name in plain if name not in set(kept)]
     report.check(not plain, "every flop is a scan flop", f"{len(scan)} scan, {len(plain)} plain"
                  + (f", first {plain[0]} ({masters[plain[0]]})" if plain else ""))
 
@@ -661,7 +669,7 @@ def check_top(placed_path, part_lef, settings, report):
                      f"x {pin['placed'][0]:.2f}" if pin and pin["placed"] else "not placed")
 
     check_routing("enc_top", settings, design, report)
-    check_scan(design, range(8, 16), report)
+    check_scan(design, range(8, 16), report, TOP_SCAN_EXCLUDED)
 
 
 # Bad-input cases
