@@ -21,9 +21,10 @@ module enc_top_tb;
   localparam int RESET_SYNC_EDGES = 2;
   localparam int RESET_ACCEPT_EDGES = 16;
 
-  // Register stages between the top ports and the partition ports. The
-  // latency figure is printed port to port while this is 0.
-  localparam int TOP_PIPELINE_CYCLES = 0;
+  // Fixed top pipeline around partition p in column p mod 4, from the
+  // Karaka-ENC specification, section Ingest: p mod 4 + 3 stages from
+  // in<k>_ to in_ and one from out_ to the channel port
+  localparam int TOP_PIPELINE_BASE = 4;
 
   localparam real TCK_HALF_NS = 20.0;
   localparam int MARCH_CYCLES = 2600;
@@ -633,7 +634,8 @@ module enc_top_tb;
     // Parity latency, less the cycles in which the partition's channels held it
     if (expected_accepted[ticket]) begin
       latency = int'(parity_cycle[n] - expected_last_cycle[ticket]
-                     - (parity_stalls[n] - expected_last_stalls[ticket])) - TOP_PIPELINE_CYCLES;
+                     - (parity_stalls[n] - expected_last_stalls[ticket]))
+                 - (TOP_PIPELINE_BASE + (n / 2) % 4);
       if (!latency_measured || latency > worst_latency)
         worst_latency = latency;
       latency_measured = 1;
@@ -1711,8 +1713,7 @@ module enc_top_tb;
 
     // Summary
     if (latency_measured) begin
-      if (TOP_PIPELINE_CYCLES == 0)
-        note("parity latency counted port to port, the top pipeline is not subtracted");
+      note("parity latency excludes the top pipeline and the cycles in which a channel held the output");
       $display("FIGURE parity_latency %0d", worst_latency);
     end
     note($sformatf("%0d codewords checked, %0d read-return words checked, %0d errors",
