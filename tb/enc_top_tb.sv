@@ -206,6 +206,7 @@ module enc_top_tb;
   bit tap_abort;
   bit tap_in_reset_state;
   logic gap_stress_setting;
+  bit request_served;
   event request_update_event;
   event status_capture_event;
   int tap_request_kind;
@@ -803,6 +804,7 @@ module enc_top_tb;
     current_ir = IR_IDCODE;
     tap_in_reset_state = 1;
     gap_stress_setting = 1'b0;
+    request_served = 0;
   endtask
 
   task automatic pulse_trst();
@@ -927,12 +929,21 @@ module enc_top_tb;
                      status[27:20], status[35:28]));
   endtask
 
+  // Capture-DR shows the bits now held: the stress bit as last written, and
+  // a request bit that a served March has cleared.
   task automatic write_control(input logic request, input logic stress, output logic [1:0] previous);
     logic [63:0] captured;
     tap_select(IR_BIST_CONTROL);
     tap_shift_dr(2, {62'd0, stress, request}, captured, request);
     previous = captured[1:0];
+    if (tap_abort)
+      return;
+    if (previous[1] !== gap_stress_setting)
+      fail($sformatf("BIST_CONTROL captured stress %b, last written %b", previous[1], gap_stress_setting));
+    if (request_served && previous[0] !== 1'b0)
+      fail("BIST_CONTROL request bit still set after its March was served");
     gap_stress_setting = stress;
+    request_served = 0;
   endtask
 
   task automatic read_idcode();
@@ -966,6 +977,7 @@ module enc_top_tb;
     if (!status[1] || status[0])
       fail($sformatf("BIST not done after %0d STATUS reads", reads));
     read_status(status);
+    request_served = status[1];
   endtask
 
   function automatic void check_status(string label, logic [35:0] status, logic [7:0] frame_error,
@@ -1120,7 +1132,11 @@ module enc_top_tb;
 
   task automatic run_config();
     logic [35:0] status;
+    logic [1:0] previous;
     rr_mode = 1;
+
+    // Gap stress on, so that gap writes meet the stress reads
+    write_control(1'b0, 1'b1, previous);
     load_all(CODE_A);
 
     // Streams 0 and 1: reload code B between codewords
@@ -1278,8 +1294,14 @@ module enc_top_tb;
       void'(queue_vector_codeword(k, 1'b0, SOURCE_A_CW, k + 5));
     wait_drain("after mid-traffic reset");
 
-    // rst_n with stream 0 at payload beat 100, hosts 4 to 7 reset as well
-    for (int k = 0; k < stream_count; k++)
+    // rst_n with stream 0 at payload beat 100, hosts 4 to 7 reset as well.
+    // Stream 0's payload carries a column frame and a commit after beat 150,
+    // which would load code B's column 0 if the decoder took them as frames.
+    load_codeword(SOURCE_A_CW, 3);
+    for (int i = 0; i < 4; i++)
+      scratch[150 + i] = code_a_column0_bad[i];
+    void'(queue_codeword(0, 1'b1, CODE_A, 1'b0));
+    for (int k = 1; k < stream_count; k++)
       void'(queue_vector_codeword(k, 1'b1, SOURCE_A_CW, k + 3));
     begin
       int start;
@@ -1675,6 +1697,7 @@ module enc_top_tb;
     tap_in_reset_state = 1;
     tap_request_kind = 0;
     gap_stress_setting = 1'b0;
+    request_served = 0;
     error_count = 0;
 
     if (!$value$plusargs("test=%s", test_name))
