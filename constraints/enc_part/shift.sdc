@@ -23,8 +23,8 @@ set_load 10 [all_outputs]
 
 # Port budgets
 # Every port, chain ports included, gives 40% of the shift period to the
-# outside, as in mode func. The functional ports only reach data pins that
-# scan_en has deselected, but they stay timed so that no endpoint is left open.
+# outside. The functional ports only reach data pins that scan_en has
+# deselected, but they stay timed so that no endpoint is left open.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 set boundary [expr {0.4 * 5000}]

@@ -18,6 +18,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Budgets count from the mean register arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
