@@ -40,6 +40,7 @@ module enc_parity_sequencer #(
   localparam logic [6:0] PASS2_FIRST     = 7'd50;
   localparam logic [6:0] PASS2_HOLD      = 7'd63;
   localparam logic [6:0] PASS2_FINISH    = 7'd82;
+  localparam logic [6:0] PARITY_READY    = 7'd82;
   localparam logic [6:0] LAST_STEP       = 7'd85;
 
   localparam logic [1:0] SIDE_NONE   = 2'd0;
@@ -96,10 +97,12 @@ module enc_parity_sequencer #(
       read_context <= !read_context;
   end
 
+  // Hand the parity to the output once p1 is complete. Row 13 of p2 lands
+  // three cycles later, long before the output reads it as beats 30 and 31.
   always_ff @(posedge clk) begin
     if (!rst_n)
       parity_full <= 1'b0;
-    else if (running && step == LAST_STEP)
+    else if (running && step == PARITY_READY)
       parity_full <= 1'b1;
     else if (parity_consumed)
       parity_full <= 1'b0;
