@@ -56,7 +56,11 @@ if {$level eq "enc_top"} {
 # sign-off comparison with the RTL pairs them one to one.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+
+# Where runs from power-up show an x at an output that the RTL knows, build
+# that choice as gates, so that a four-state netlist simulation after reset
+# agrees with the RTL. At the top this costs about 6% more cells.
+set_design_rules -same_polarity -needed_arms
 
 read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
 
