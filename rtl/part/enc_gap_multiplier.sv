@@ -23,7 +23,7 @@ module enc_gap_multiplier (
   logic [5:0]         stress_address;
   logic [3:0][31:0]   partial;
 
-  // Cycle the stress address every cycle
+  // Step the stress address every cycle
   always_ff @(posedge clk) begin
     if (!rst_n)
       stress_address <= 6'd0;

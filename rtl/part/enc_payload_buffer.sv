@@ -22,12 +22,13 @@ module enc_payload_buffer (
   logic        staged;
   logic [8:0]  staged_address;
   logic [63:0] staged_data;
-  logic        read_bank;
   logic        staged_commit;
   logic        direct_commit;
   logic        read_bank_q;
 
-  // Reads come first, and the staged write goes on the bank that was read last cycle
+  // Give a read its bank. A write that meets it waits in the staging register
+  // and goes in the next cycle, when reads and writes have both moved on to
+  // the other bank.
   assign staged_commit = staged && !(read_request && read_pointer[0] == staged_address[0]);
   assign direct_commit = write_valid && !(read_request && read_pointer[0] == write_pointer[0]) && !(staged_commit && staged_address[0] == write_pointer[0]);
 
@@ -94,11 +95,9 @@ module enc_payload_buffer (
   end
 
   // Select the bank read last cycle
-  assign read_bank = read_pointer[0];
-
   always_ff @(posedge clk) begin
     if (read_request)
-      read_bank_q <= read_bank;
+      read_bank_q <= read_pointer[0];
   end
 
   assign read_data = sram_read_data[read_bank_q];
