@@ -62,11 +62,11 @@ proc count_cells {stage} {
     set area [expr {$area + $size}]
     if {[string match SDF* $name]} {
       incr scan
-    } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $name]} {
+    } elseif {[regexp {^(DFF|ASYNC)} $name]} {
       incr flops
     }
   }
-  puts [format "cells %s: standard %d (%.1f um2), scan flops %d, other flops %d, macros %d (%.1f um2), taps %d" \
+  puts [format "cells %s: standard %d (%.1f um2), scan flops %d, plain flops %d, macros %d (%.1f um2), taps %d" \
     $stage $standard $area $scan $flops $macros $macro_area $taps]
   return [list $standard $area $macro_area]
 }

@@ -2,8 +2,8 @@ Partition IR estimate at the floorplan
 ======================================
 
 The partition grid was sized from the 0.4% drop budget (2.8 mV of 0.7 V)
-and then estimated on the floorplan of the synthesized netlist (44,428
-cells) before the grid was fixed. You can repeat the estimate by running
+and then estimated on the floorplan of the synthesized netlist before the
+grid was fixed. You can repeat the estimate by running
 ``flow/enc_part/ir_estimate.tcl`` with the router, as the other stages are
 run, with ``LEVEL=enc_part``, ``BUILD=build/enc_part`` and
 ``IR_STAGE=pdn`` (or ``placed``).
@@ -17,42 +17,45 @@ points a net), not along the whole pin.
 Cause
 -----
 
-With the stock straps (M5 and M6 every 5.4 um) the worst drop was 3.49 mV
-on VDD (0.50%). The worst cells sat at the ends of rows beside the gap
-SRAMs, for example at x 49.7 um, y 74.5 um in the west tree channel. Rows
-stop 2 um short of an SRAM, and the last M5 strap can stand up to 5 um
-before the row end, so the end of each rail was fed from one side only.
-Once that was mended the column table became the worst point. It draws
-3 mW on 361 um2, more than twice the density of the logic around it.
+With M5 and M6 straps every 5.4 um the worst drop was 3.49 mV on VDD
+(0.50%). The worst cells sat at the ends of rows beside the gap SRAMs,
+for example at x 49.7 um, y 74.5 um in the west tree channel. Rows stop
+2 um short of an SRAM, and the last M5 strap can stand up to 5 um before
+the row end, so the end of each rail was fed from one side only, through
+one stack of V2 to V4 cuts.
 
 Fix
 ---
 
-The grid now adds short straps at rail ends that run over half a pitch
-past their last strap, and the column table has an M5 grid of its own at
-2.7 um. A first try that gave the column table its own grid at the core
-pitch made it worse (4.5 mV on the trial netlist), because that grid
-replaces the core straps over the macro rather than adding to them.
+Short straps at the rail ends, with the column table strapped at 2.7 um,
+brought VDD to 2.54 mV. That used a grid option that OpenROAD lacks, so it
+was dropped for plain M5 straps every 2.7 um over the whole partition. No
+rail end then lies more than 2.7 um from a strap of its net, and each
+crossing carries half the current. The M5 straps take 9% more of the M5
+tracks. A trial global route of the same placement showed 3 to 4% of the
+die above 100% with either grid, and no overflow.
 
-=====================  ==============  ==============
-Figure                 stock grid      present grid
-=====================  ==============  ==============
-VDD worst drop         3.49 mV 0.50%   2.54 mV 0.36%
-VSS worst drop         3.14 mV 0.45%   2.31 mV 0.33%
-VDD mean drop          1.06 mV         0.99 mV
-Worst place            rail ends       column table
-=====================  ==============  ==============
+=====================  ==============  ==============  ==============
+Figure                 M5 at 5.4 um    rail-end straps M5 at 2.7 um
+=====================  ==============  ==============  ==============
+VDD worst drop         3.49 mV 0.50%   2.54 mV 0.36%   1.74 mV 0.25%
+VSS worst drop         3.14 mV 0.45%   2.31 mV 0.33%   1.38 mV 0.20%
+VDD mean drop          1.06 mV         0.99 mV         0.60 mV
+Worst place            rail ends       column table    column table
+=====================  ==============  ==============  ==============
 
-Lines from the report of the present grid::
+The first two columns were run on a netlist of 44,428 cells and the last
+on 44,670 cells. Lines from the report of the present grid::
 
-    Worstcase IR drop: 2.54e-03 V
-    Percentage drop  : 0.36 %
-    Average IR drop  : 9.54e-04 V
-    Worstcase IR drop: 2.31e-03 V
-    Percentage drop  : 0.33 %
+    Worstcase IR drop: 1.74e-03 V
+    Percentage drop  : 0.25 %
+    Average IR drop  : 5.76e-04 V
+    Worstcase IR drop: 1.38e-03 V
+    Percentage drop  : 0.20 %
 
-On the placed design the same estimate reads 2.56 mV (0.37%) on VDD and
-2.31 mV (0.33%) on VSS.
+On the placed design the same estimate reads 1.74 mV (0.25%) on VDD and
+1.27 mV (0.18%) on VSS. The worst point is the column table, which draws
+3 mW on 361 um2, more than twice the density of the logic around it.
 
 Not checked
 -----------
