@@ -42,6 +42,18 @@ if {$stage ne "pdn"} {
 # Write the LEF once, from the slow session
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers [build_file enc_part.lef]
+
+  # Declare the partition symmetric about x, because the top mirrors its
+  # south row, and the abstract writer states no symmetry.
+  set source [open [build_file enc_part.lef]]
+  set text [read $source]
+  close $source
+  if {![regexp {\mSYMMETRY\M} $text]} {
+    regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;" text
+    set sink [open [build_file enc_part.lef] w]
+    puts -nonewline $sink $text
+    close $sink
+  }
   puts "wrote [build_file enc_part.lef]"
 }
 write_timing_model -library_name enc_part_[string tolower $corner] [build_file enc_part_[string tolower $corner].lib]
