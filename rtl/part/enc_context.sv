@@ -9,6 +9,7 @@ module enc_context (
   input  logic [15:0]  hit_second,
   input  logic [127:0] term_first,
   input  logic [127:0] term_second,
+  input  logic [127:0] term_both,
   input  logic [3:0]   read_row,
   output logic [127:0] read_data
 );
@@ -27,13 +28,22 @@ module enc_context (
     .gated_clk (gated_clk)
   );
 
-  // Accumulate both rotated terms into their rows
+  // Accumulate the rotated terms into their rows. Both units can hit one
+  // row, so their sum is offered as a third term, and each row picks one.
   for (genvar r = 0; r < 16; r++) begin : g_row
+    logic only_first;
+    logic only_second;
+    logic both;
+
+    assign only_first = hit_first[r] && !hit_second[r];
+    assign only_second = hit_second[r] && !hit_first[r];
+    assign both = hit_first[r] && hit_second[r];
+
     always_ff @(posedge gated_clk) begin
       if (!rst_n || clear)
         rows[r] <= '0;
       else
-        rows[r] <= rows[r] ^ ({128{hit_first[r]}} & term_first) ^ ({128{hit_second[r]}} & term_second);
+        rows[r] <= rows[r] ^ (({128{only_first}} & term_first) | ({128{only_second}} & term_second) | ({128{both}} & term_both));
     end
   end
 

@@ -23,6 +23,7 @@ module enc_mac #(
   logic [127:0] rotated_second;
   logic [127:0] term_first;
   logic [127:0] term_second;
+  logic [127:0] term_both;
   logic [15:0]  hit_first;
   logic [15:0]  hit_second;
   logic         term_context;
@@ -54,6 +55,8 @@ module enc_mac #(
     term_context <= mac_context;
   end
 
+  assign term_both = term_first ^ term_second;
+
   // Decode the target rows
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,6 +84,7 @@ module enc_mac #(
       .hit_second  (selected ? hit_second : 16'd0),
       .term_first  (term_first),
       .term_second (term_second),
+      .term_both   (term_both),
       .read_row    (read_row),
       .read_data   (context_data[c])
     );
