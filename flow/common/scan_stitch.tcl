@@ -3,7 +3,7 @@
 # Order the scan flops in a serpentine over horizontal bands, cut the order
 # into equal chains and join QN to the next SI. SDFH has only QN, so every
 # chain inverts at each flop, and the shift test must expect that.
-proc stitch_scan_chains {chain_count scan_in_prefix scan_out_prefix buffer_master {band 5.0}} {
+proc stitch_scan_chains {chain_count scan_in_prefix scan_out_prefix buffer_master {band 5.0} {first_chain 0}} {
   set db [ord::get_db]
   set band_dbu [ord::microns_to_dbu $band]
 
@@ -32,10 +32,17 @@ proc stitch_scan_chains {chain_count scan_in_prefix scan_out_prefix buffer_maste
 
   set buffer [$db findMaster $buffer_master]
   set start 0
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set stop [expr {($chain + 1) * $total / $chain_count}]
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [expr {$first_chain + $index}]
+    set stop [expr {($index + 1) * $total / $chain_count}]
     set flops [lrange $ordered $start [expr {$stop - 1}]]
     set start $stop
+
+    # End no chain on a synchronizer's first stage, which the crossing
+    # check would then see driving a port.
+    if {[regexp {sync|meta} [[lindex $flops end] getName]]} {
+      set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+    }
 
     # Join the scan input port to the first flop
     set in_term [[block] findBTerm "$scan_in_prefix\[$chain\]"]
