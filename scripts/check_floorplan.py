@@ -92,8 +92,9 @@ def tokenize(text):
 
 
 class Def:
-    SECTIONS = {"COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS",
-                "NONDEFAULTRULES", "REGIONS", "GROUPS", "PROPERTYDEFINITIONS", "FILLS"}
+    SECTIONS = {"COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "NONDEFAULTRULES",
+                "REGIONS", "GROUPS", "FILLS", "SCANCHAINS", "STYLES", "SLOTS", "PINPROPERTIES",
+                "COMPONENTMASKSHIFT"}
     STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA",
                   "ROW", "TRACKS", "GCELLGRID", "TECHNOLOGY", "HISTORY"}
 
@@ -147,7 +148,9 @@ class Def:
                     self.fail("END outside a section")
                 ended = True
                 break
-            if keyword in self.SECTIONS:
+            if keyword == "PROPERTYDEFINITIONS":
+                self.property_definitions()
+            elif keyword in self.SECTIONS:
                 self.statement()
                 self.section(keyword)
             elif keyword in self.STATEMENTS:
@@ -174,6 +177,13 @@ class Def:
             count = int(words[6])
             step = float(words[10]) / self.units if len(words) > 10 else 0.0
             self.rows.append((words[1], x, y, count, step))
+
+    def property_definitions(self):
+        while self.peek() != "END":
+            self.statement()
+        self.next()
+        if self.next() != "PROPERTYDEFINITIONS":
+            self.fail("END does not close PROPERTYDEFINITIONS")
 
     def section(self, name):
         while True:
@@ -231,9 +241,11 @@ class Def:
             elif kind == "USE":
                 pin["use"] = option[1]
             elif kind == "LAYER":
-                numbers = [float(word) / self.units for word in option[2:] if word not in "()"]
-                if len(numbers) != 4:
+                numbers = [float(word) / self.units for word in option[2:]
+                           if re.fullmatch(r"-?\d+(\.\d+)?", word)]
+                if "(" not in option or len(numbers) < 4:
                     self.fail(f"unparsed pin shape of {name}")
+                numbers = numbers[-4:]
                 pin["layers"].append((option[1], numbers))
             elif kind in ("PLACED", "FIXED", "COVER"):
                 if len(option) != 6:
