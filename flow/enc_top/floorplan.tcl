@@ -208,7 +208,7 @@ set spine_high [expr {$strip + $part_height + $spine - $macro_halo}]
 fence_instances read_return_middle [list [expr {$centre_x - $middle_fence_width / 2}] $spine_low \
   [expr {$centre_x + $middle_fence_width / 2}] $spine_high] {{^u_read_return\.middle_}}
 fence_instances read_return_east [list [expr {$die_right - $edge_fence_width}] $spine_bottom $die_right $spine_top] \
-  {{^u_read_return\.out_} {^u_rr_port_reset_sync\.}}
+  {{^u_read_return\.out_}}
 
 # Fence the spine stages at even steps toward the far column
 # Left free, the placer bunches a stream's stages near the west edge and

@@ -13,7 +13,6 @@ read_def [build_file $::env(STAGE).def]
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Blockages/*" visible false
-gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
