@@ -213,6 +213,7 @@ module enc_top_tb;
   int tap_request_width;
   logic [63:0] tap_request_data;
   bit tap_request_mark;
+  string tap_request_walk;
   logic [63:0] tap_result;
   bit reset_process_done;
   bit optional_marked;
@@ -826,6 +827,8 @@ module enc_top_tb;
     int total;
     int shift_start;
     int shift_width;
+    logic [79:0] walk_shift;
+    int walk_bits;
     forever begin
       wait (tap_request_kind != 0);
       if (tap_abort) begin
@@ -841,7 +844,21 @@ module enc_top_tb;
         total = 1;
         tap_in_reset_state = 0;
       end
-      if (tap_request_kind == 1) begin
+      if (tap_request_kind == 3) begin
+        walk_shift = '0;
+        for (int i = 0; i < tap_request_walk.len(); i++) begin
+          tms_bits[total + i] = (tap_request_walk[i] == "1" || tap_request_walk[i] == "x");
+          walk_shift[total + i] = (tap_request_walk[i] == "s" || tap_request_walk[i] == "x");
+        end
+        shift_width = 0;
+        for (int i = 0; i < 80; i++)
+          if (walk_shift[i]) begin
+            tdi_bits[i] = tap_request_data[shift_width];
+            shift_width++;
+          end
+        total += tap_request_walk.len();
+        shift_start = 80;
+      end else if (tap_request_kind == 1) begin
         tms_bits[total] = 1'b1;
         tms_bits[total + 1] = 1'b1;
         total += 4;
@@ -851,17 +868,20 @@ module enc_top_tb;
         total += 3;
         shift_width = tap_request_width;
       end
-      shift_start = total;
-      for (int i = 0; i < shift_width; i++)
-        tdi_bits[total + i] = tap_request_data[i];
-      total += shift_width;
-      tms_bits[total - 1] = 1'b1;
-      tms_bits[total] = 1'b1;
-      total += 2;
+      if (tap_request_kind != 3) begin
+        shift_start = total;
+        for (int i = 0; i < shift_width; i++)
+          tdi_bits[total + i] = tap_request_data[i];
+        total += shift_width;
+        tms_bits[total - 1] = 1'b1;
+        tms_bits[total] = 1'b1;
+        total += 2;
+      end
 
       // Drive on the falling edge, sample TDO on the rising edge. After
       // trst_n the rest of the operation holds TMS at 1.
       tap_result = '0;
+      walk_bits = 0;
       for (int i = 0; i < total; i++) begin
         @(negedge tck);
         if (tap_request_kind == 2 && i == shift_start - 1)
@@ -873,6 +893,10 @@ module enc_top_tb;
         @(posedge tck);
         if (i >= shift_start && i < shift_start + shift_width)
           tap_result[i - shift_start] = tdo;
+        if (tap_request_kind == 3 && walk_shift[i]) begin
+          tap_result[walk_bits] = tdo;
+          walk_bits++;
+        end
       end
       tap_request_kind = 0;
     end
@@ -907,6 +931,13 @@ module enc_top_tb;
   task automatic tap_shift_dr(input int width, input logic [63:0] data_in, output logic [63:0] data_out,
                               input bit update_mark = 0);
     tap_run(2, width, data_in, update_mark, data_out);
+  endtask
+
+  // Walk the TAP through a TMS pattern from Run-Test/Idle: 0 and 1 move
+  // without shifting, s shifts and stays, x shifts and leaves Shift
+  task automatic tap_walk(input string walk, input logic [63:0] data_in, output logic [63:0] data_out);
+    tap_request_walk = walk;
+    tap_run(3, 0, data_in, 1'b0, data_out);
   endtask
 
   // STATUS is read only, so a short scan that stops after the BIST bits is
@@ -1520,6 +1551,18 @@ module enc_top_tb;
         fail($sformatf("BYPASS with IR %0d shifted %h for %h", code, captured[16:0], pattern[15:0]));
     end
     note("IDCODE and BYPASS checked");
+
+    // Pause and Exit2 in both scans, and Capture straight to Exit1
+    tap_walk({"1100sx0010sx0110"}, 64'(IR_IDCODE), captured);
+    if (captured[3:0] !== 4'b0001)
+      fail($sformatf("IR scan through Pause-IR captured %b", captured[3:0]));
+    tap_walk({"100", {15{"s"}}, "x0010", {15{"s"}}, "x0110"}, 64'd0, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE through Pause-DR read %h", captured[31:0]));
+    tap_walk("10110110110", 64'd0, captured);
+    tap_walk("1110", 64'd0, captured);
+    current_ir = IR_IDCODE;
+    read_idcode();
 
     load_all(CODE_A);
     for (int k = 0; k < stream_count; k++)
