@@ -1,0 +1,16 @@
+# Project checks beyond the sign-off command
+
+include tools/checks_tools.mk
+
+PYTHON ?= python3
+
+.PHONY: check-reset-x check-reset-x-netlist
+
+# Four-state reset
+check-reset-x:
+	$(PYTHON) scripts/check_reset_x.py --self-test --simulator '$(CHECK_SIMULATOR)'
+	$(PYTHON) scripts/check_reset_x.py --simulator '$(CHECK_SIMULATOR)'
+
+check-reset-x-netlist: build/enc_part/1_synth.v build/enc_top/1_synth.v
+	$(PYTHON) scripts/check_reset_x.py --level enc_part --netlist build/enc_part/1_synth.v --simulator '$(CHECK_SIMULATOR)'
+	$(PYTHON) scripts/check_reset_x.py --level enc_top --netlist build/enc_top/1_synth.v --simulator '$(CHECK_SIMULATOR)'
