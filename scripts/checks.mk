@@ -4,7 +4,11 @@ include tools/checks_tools.mk
 
 PYTHON ?= python3
 
-.PHONY: check-reset-x check-reset-x-netlist
+.PHONY: check-reset-x check-reset-x-netlist check-slvt
+
+# Layout stage that the layout checks read (placed now, final once routed)
+CHECK_STAGE ?= placed
+CHECK_LEVELS := enc_part enc_top
 
 # Four-state reset
 check-reset-x:
@@ -14,3 +18,8 @@ check-reset-x:
 check-reset-x-netlist: build/enc_part/1_synth.v build/enc_top/1_synth.v
 	$(PYTHON) scripts/check_reset_x.py --level enc_part --netlist build/enc_part/1_synth.v --simulator '$(CHECK_SIMULATOR)'
 	$(PYTHON) scripts/check_reset_x.py --level enc_top --netlist build/enc_top/1_synth.v --simulator '$(CHECK_SIMULATOR)'
+
+# SLVT share of every level
+check-slvt: $(foreach level,$(CHECK_LEVELS),build/$(level)/$(CHECK_STAGE).odb)
+	$(PYTHON) scripts/check_slvt.py --self-test
+	$(PYTHON) scripts/check_slvt.py $(foreach level,$(CHECK_LEVELS),build/$(level)/$(CHECK_STAGE).def)
