@@ -34,7 +34,7 @@ module enc_back_substitution (
   localparam logic [1:0] SIDE_SECOND = 2'd2;
   localparam logic [1:0] SIDE_LOOP   = 2'd3;
 
-  // Controls are copied for each 32-bit slice of the datapath
+  // Copy the controls for each 32-bit slice
   localparam int SLICES = 4;
 
   logic [6:0]             row_t_shift;
@@ -173,7 +173,7 @@ module enc_back_substitution (
     end
   end
 
-  // Single-cycle recurrence
+  // Close the single-cycle loop
   enc_rotator #(
     .COPIES (2*SLICES)
   ) u_loop_rotator (

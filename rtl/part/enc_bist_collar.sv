@@ -109,7 +109,7 @@ module enc_bist_collar (
   assign gap_in_range = command_address[7:6] == 2'd0;
   assign column_in_range = !command_address[7];
 
-  // Port muxes
+  // Switch the SRAM ports
   for (genvar b = 0; b < 2; b++) begin : g_payload
     assign payload_sram_chip_enable[b] = port_select[b] ? command_valid : payload_chip_enable[b];
     assign payload_sram_write_enable[b] = port_select[b] ? command_write : payload_write_enable[b];

@@ -48,12 +48,12 @@ module enc_config (
   assign table_write = accept && cfg_target != TARGET_COMMIT;
   assign commit = accept && cfg_target == TARGET_COMMIT;
 
-  // Column table
+  // Write the column table
   assign column_write = accept && cfg_target == TARGET_COLUMN;
   assign column_address = cfg_address[6:0];
   assign column_data = cfg_data;
 
-  // Gap matrix, one row from four beats
+  // Stage four beats for each gap row
   always_ff @(posedge clk) begin
     if (accept && cfg_target == TARGET_GAP && cfg_address[1:0] != 2'd3)
       gap_stage[cfg_address[1:0]] <= cfg_data;
@@ -66,7 +66,7 @@ module enc_config (
   assign gap_address = cfg_address[9:4];
   assign gap_data = {cfg_data, gap_stage[2], gap_stage[1], gap_stage[0]};
 
-  // Shift registers
+  // Load the shift registers
   assign row = cfg_address[3:0];
 
   for (genvar i = 1; i < 14; i++) begin : g_t
@@ -101,7 +101,7 @@ module enc_config (
     end
   end
 
-  // Count table beats, and commit
+  // Count table beats and commit
   always_ff @(posedge clk) begin
     if (!rst_n || bist_granted || commit)
       beat_count <= 16'd0;

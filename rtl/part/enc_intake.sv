@@ -69,7 +69,7 @@ module enc_intake #(
   logic         allocate;
   logic         allocate_context;
 
-  // Admission
+  // Admit codewords
   assign next_busy = (CONTEXTS == 1) ? context_busy[0] : context_busy[next_context];
 
   always_comb begin

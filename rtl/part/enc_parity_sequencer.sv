@@ -28,7 +28,7 @@ module enc_parity_sequencer #(
   output logic [3:0]          shift_second
 );
 
-  // Steps of one codeword, counted from the first accumulator fetch
+  // Number the steps from the first accumulator fetch
   localparam logic [6:0] PASS1_LAST      = 7'd13;
   localparam logic [6:0] FOLD_FIRST      = 7'd15;
   localparam logic [6:0] FOLD_LAST       = 7'd16;

@@ -149,7 +149,7 @@ module enc_part #(
   logic [63:0]         column_sram_write_data;
   logic [63:0]         column_read_data;
 
-  // Chains are stitched in the layout
+  // Tie off the chains, which the layout stitches
   assign scan_out = 8'd0;
 
   // Allow configuration only while idle. The flag is registered, so a
@@ -198,7 +198,7 @@ module enc_part #(
       status_discard <= 1'b1;
   end
 
-  // Intake
+  // Accept codewords
   enc_intake #(
     .CONTEXTS     (CONTEXTS),
     .UNSENT_LIMIT (UNSENT_LIMIT)
@@ -248,11 +248,11 @@ module enc_part #(
     .empty         (tag_empty)
   );
 
-  // Column table port
+  // Share the column table port
   assign column_chip_enable = column_write || table_read;
   assign column_address = column_write ? column_write_address : table_address;
 
-  // Accumulators
+  // Accumulate the columns
   enc_mac #(
     .CONTEXTS (CONTEXTS)
   ) u_mac (
@@ -271,7 +271,7 @@ module enc_part #(
     .read_data     (accumulator)
   );
 
-  // Parity
+  // Compute the parity
   enc_parity_sequencer #(
     .CONTEXTS (CONTEXTS)
   ) u_parity_sequencer (
@@ -356,7 +356,7 @@ module enc_part #(
     .read_data    (parity_data)
   );
 
-  // Payload buffer and output
+  // Buffer and send the codewords
   enc_payload_buffer u_payload_buffer (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -391,7 +391,7 @@ module enc_part #(
     .idle            (output_idle)
   );
 
-  // Memory test
+  // Hand the SRAMs to the memory test
   assign drained = intake_idle && !(|context_busy) && !sequencer_running && !parity_full && unsent_empty && tag_empty && output_idle;
 
   enc_bist_collar u_bist_collar (
@@ -436,7 +436,7 @@ module enc_part #(
     .column_read_data          (column_read_data)
   );
 
-  // SRAMs
+  // Place the SRAMs
   enc_sram_payload u_payload_even (
     .clk          (clk),
     .chip_enable  (payload_sram_chip_enable[0]),
