@@ -140,7 +140,8 @@ module enc_back_substitution (
       endcase
     end
 
-    assign prepared_next[32*q +: 32] = (base_feedback_b[q] ? prepared[32*q +: 32] : accumulator[32*q +: 32]) ^ ({32{side_valid_b[q]}} & side_rotated[32*q +: 32]);
+    assign prepared_next[32*q +: 32] = (base_feedback_b[q] ? prepared[32*q +: 32] : accumulator[32*q +: 32])
+                                     ^ ({32{side_valid_b[q]}} & side_rotated[32*q +: 32]);
 
     always_ff @(posedge clk) begin
       if (op_valid_b[q])

@@ -159,7 +159,8 @@ module enc_part #(
     if (!rst_n)
       config_allowed <= 1'b0;
     else
-      config_allowed <= intake_idle && !(|context_busy) && !sequencer_running && !tag_write && !discard_event && !bist_request && !bist_granted;
+      config_allowed <= intake_idle && !(|context_busy) && !sequencer_running
+                        && !tag_write && !discard_event && !bist_request && !bist_granted;
   end
 
   enc_config u_config (
@@ -392,7 +393,8 @@ module enc_part #(
   );
 
   // Hand the SRAMs to the memory test
-  assign drained = intake_idle && !(|context_busy) && !sequencer_running && !parity_full && unsent_empty && tag_empty && output_idle;
+  assign drained = intake_idle && !(|context_busy) && !sequencer_running && !parity_full
+                   && unsent_empty && tag_empty && output_idle;
 
   enc_bist_collar u_bist_collar (
     .clk                       (clk),

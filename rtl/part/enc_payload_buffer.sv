@@ -30,7 +30,8 @@ module enc_payload_buffer (
   // and goes in the next cycle, when reads and writes have both moved on to
   // the other bank.
   assign staged_commit = staged && !(read_request && read_pointer[0] == staged_address[0]);
-  assign direct_commit = write_valid && !(read_request && read_pointer[0] == write_pointer[0]) && !(staged_commit && staged_address[0] == write_pointer[0]);
+  assign direct_commit = write_valid && !(read_request && read_pointer[0] == write_pointer[0])
+                         && !(staged_commit && staged_address[0] == write_pointer[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
