@@ -290,7 +290,7 @@ class VectorFiles(unittest.TestCase):
             if line.startswith("localparam"):
                 name, value = line.removeprefix("localparam int ").rstrip(";").split(" = ")
                 counts[name] = int(value)
-        files = sorted(path.name for path in CASES.glob("*.hex"))
+        files = sorted(path.name for path in CASES.glob("code_*.hex"))
         self.assertEqual(sorted(counts), sorted(name.removesuffix(".hex").upper() + "_WORDS" for name in files))
         for name in files:
             self.assertEqual(counts[name.removesuffix(".hex").upper() + "_WORDS"], len(read_words(name)))
@@ -301,7 +301,8 @@ class VectorFiles(unittest.TestCase):
             subprocess.run([sys.executable, str(ROOT / "model" / "generate_vectors.py"), "--output", directory],
                            check=True, capture_output=True, timeout=GENERATOR_TIME_LIMIT)
             fresh = sorted(path.name for path in Path(directory).iterdir())
-            committed = sorted(path.name for path in CASES.iterdir())
+            # Other checks keep their own cases beside the vectors
+            committed = sorted(path.name for path in CASES.iterdir() if path.name.startswith("code_") or path.name == "vectors.svh")
             self.assertEqual(fresh, committed)
             match, mismatch, errors = filecmp.cmpfiles(directory, CASES, fresh, shallow=False)
             self.assertEqual((mismatch, errors), ([], []))
