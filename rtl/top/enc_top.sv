@@ -465,8 +465,11 @@ module enc_top (
 
   assign rr_out_valid = rr_valid & rr_port_rst_n;
 
-  // Thread chains 0 to 7 through the partitions. Chains 8 to 15 hold the top's own flops and are stitched in the flow.
-  assign scan_out[7:0] = scan_chain[4];
+  // Thread chains 0 to 7 from the east scan ports west through u_part3 to
+  // u_part0, across the spine, and east through u_part4 to u_part7, so that
+  // every hop joins neighbours. Chains 8 to 15 hold the top's own flops and
+  // are stitched in the flow.
+  assign scan_out[7:0] = scan_chain[7];
   assign scan_out[15:8] = 8'd0;
 
   // Collect the ingest ports
@@ -623,7 +626,7 @@ module enc_top (
     .status_discard       (part_discard[0]),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .scan_in              (scan_in[7:0]),
+    .scan_in              (scan_chain[1]),
     .scan_out             (scan_chain[0])
   );
 
@@ -659,7 +662,7 @@ module enc_top (
     .status_discard       (part_discard[1]),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .scan_in              (scan_chain[0]),
+    .scan_in              (scan_chain[2]),
     .scan_out             (scan_chain[1])
   );
 
@@ -695,7 +698,7 @@ module enc_top (
     .status_discard       (part_discard[2]),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .scan_in              (scan_chain[1]),
+    .scan_in              (scan_chain[3]),
     .scan_out             (scan_chain[2])
   );
 
@@ -731,7 +734,7 @@ module enc_top (
     .status_discard       (part_discard[3]),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .scan_in              (scan_chain[2]),
+    .scan_in              (scan_in[7:0]),
     .scan_out             (scan_chain[3])
   );
 
@@ -767,7 +770,7 @@ module enc_top (
     .status_discard       (part_discard[4]),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .scan_in              (scan_chain[5]),
+    .scan_in              (scan_chain[0]),
     .scan_out             (scan_chain[4])
   );
 
@@ -803,7 +806,7 @@ module enc_top (
     .status_discard       (part_discard[5]),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .scan_in              (scan_chain[6]),
+    .scan_in              (scan_chain[4]),
     .scan_out             (scan_chain[5])
   );
 
@@ -839,7 +842,7 @@ module enc_top (
     .status_discard       (part_discard[6]),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .scan_in              (scan_chain[7]),
+    .scan_in              (scan_chain[5]),
     .scan_out             (scan_chain[6])
   );
 
@@ -875,7 +878,7 @@ module enc_top (
     .status_discard       (part_discard[7]),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .scan_in              (scan_chain[3]),
+    .scan_in              (scan_chain[6]),
     .scan_out             (scan_chain[7])
   );
 
