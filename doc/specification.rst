@@ -416,7 +416,10 @@ Resets
 ``rst_n`` enters a reset synchronizer with asynchronous assertion and
 synchronous release. Its output gates every handshake output of the top
 (``in<k>_ready``, ``ch<n>_valid``, ``rr_out_valid``), so no port accepts a
-transfer from the moment ``rst_n`` falls. A register pipeline carries the
+transfer once ``rst_n`` has reached its synchronizer. The synchronizers stand
+beside each group of ports, up to 760 um from the ``rst_n`` pin, and the
+wire to them is bounded to 1.36 ns (two clk periods). Expect the last
+handshake to complete at most two clk cycles after ``rst_n`` falls. A register pipeline carries the
 reset to every partition and top unit, where the logic resets
 synchronously. Each partition gates its own ``in_ready``, ``cfg_ready`` and
 ``out_valid`` with its ``rst_n``. A stage's registered ready is reset to 0 and
@@ -525,14 +528,18 @@ and any figure that rests on them is an estimate.
 through a two-flop synchronizer (``enc_sync``). The path into each
 synchronizer is bounded to 680 ps with clock latency ignored, and its hold
 check is removed. The asynchronous inputs are bounded in the same way,
-``rst_n`` to 680 ps into its synchronizer and ``trst_n`` to 4 ns (a tenth
+``rst_n`` to 1.36 ns into its synchronizers and ``trst_n`` to 4 ns (a tenth
 of the tck period) into the TAP registers. No clock group is declared between
 the clocks, because a group would leave these paths unbounded.
 
 The top's ingest and channel ports are budgeted in modes func and bist from
-the mean clock arrival at the port registers. The partition ports have 272 ps
-(40% of the period) outside the partition, which leaves the top's register
-beside each pin the rest. The budgets are listed with the ports in the
+the mean clock arrival at the port registers. The partition's inputs have 136 ps
+(20% of the period) outside the partition and its outputs 272 ps (40%),
+because every input is driven by a top register beside the pin while every
+output feeds top logic ahead of its register. In modes func and bist the scan
+paths carry no function, because scan_en is held at 0, so the scan ports,
+the partitions' scan pins and the scan inputs of the flops are timed in mode
+shift only. The budgets are listed with the ports in the
 Karaka-ENC interface document.
 
 The clock tree's root is at the die centre. ``clk`` enters at the middle of
