@@ -87,11 +87,11 @@ def write_file_list(folder, files):
     return listing
 
 
-def simulate(simulator, top, listing, log_path, time_limit):
+def simulate(simulator, top, listing, log_path, time_limit, plusargs=()):
     """Run one bench and return its exit code and output lines."""
     if not simulator:
         raise CheckError("no simulator command: give --simulator or set CHECK_SIMULATOR (make sets both)")
-    command = simulator.format(top=top, files=listing, work=listing.parent)
+    command = " ".join([simulator.format(top=top, files=listing, work=listing.parent)] + list(plusargs))
     print(f"  running {command}")
     try:
         result = subprocess.run(command, shell=True, cwd=ROOT, capture_output=True, text=True, timeout=time_limit)

@@ -4,7 +4,7 @@ include tools/checks_tools.mk
 
 PYTHON ?= python3
 
-.PHONY: check-reset-x check-reset-x-netlist check-slvt
+.PHONY: check-reset-x check-reset-x-netlist check-slvt check-scan-shift
 
 # Layout stage that the layout checks read (placed now, final once routed)
 CHECK_STAGE ?= placed
@@ -23,3 +23,18 @@ check-reset-x-netlist: build/enc_part/1_synth.v build/enc_top/1_synth.v
 check-slvt: $(foreach level,$(CHECK_LEVELS),build/$(level)/$(CHECK_STAGE).odb)
 	$(PYTHON) scripts/check_slvt.py --self-test
 	$(PYTHON) scripts/check_slvt.py $(foreach level,$(CHECK_LEVELS),build/$(level)/$(CHECK_STAGE).def)
+
+# Netlists of a layout stage, written from its database
+CHECK_NETLISTS := build/checks/netlists
+PART_CHECK_NETLIST ?= $(CHECK_NETLISTS)/enc_part_$(CHECK_STAGE).v
+TOP_CHECK_NETLIST ?= $(CHECK_NETLISTS)/enc_top_$(CHECK_STAGE).v
+
+$(CHECK_NETLISTS)/%_$(CHECK_STAGE).v: build/%/$(CHECK_STAGE).odb scripts/check_write_netlist.tcl
+	mkdir -p $(CHECK_NETLISTS)
+	LEVEL=$* STAGE=$(CHECK_STAGE) NETLIST=$@ $(PNR) scripts/check_write_netlist.tcl
+
+# Scan shift through every chain
+check-scan-shift: $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	$(PYTHON) scripts/check_scan_shift.py --self-test --simulator '$(CHECK_SIMULATOR)'
+	$(PYTHON) scripts/check_scan_shift.py --level enc_part --netlist $(PART_CHECK_NETLIST) --stitch-log build/enc_part/place.log --simulator '$(CHECK_SIMULATOR)'
+	$(PYTHON) scripts/check_scan_shift.py --level enc_top --netlist $(TOP_CHECK_NETLIST) --part-netlist $(PART_CHECK_NETLIST) --simulator '$(CHECK_SIMULATOR)'
