@@ -65,3 +65,14 @@ proc read_platform_liberty {corner} {
     read_liberty $lib
   }
 }
+
+# Liberty of several corners in one session, for the repairs after the tree
+proc read_platform_corners {corners} {
+  define_corners {*}[string tolower $corners]
+  foreach corner $corners {
+    set name [string tolower $corner]
+    foreach lib [concat [cell_liberty_files $corner] [sram_liberty_files]] {
+      read_liberty -corner $name $lib
+    }
+  }
+}

@@ -93,3 +93,55 @@ proc func_sdc {} {
   puts "WARNING: no func SDC under constraints/$::level, timing with $scratch"
   return $scratch
 }
+
+# Setup and hold of each corner loaded, in ps
+proc report_corner_slacks {stage} {
+  foreach scene [sta::scenes] {
+    set values {}
+    foreach kind {max min} {
+      lappend values [expr {[sta::worst_slack_scene $scene $kind] * 1e12}]
+      lappend values [expr {[sta::total_negative_slack_scene_cmd $scene $kind] * 1e12}]
+    }
+    puts [format "slack %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" \
+      $stage [$scene name] {*}$values]
+  }
+}
+
+# Spread of the clock arrival over register and SRAM clock pins at each
+# corner, midway between early and late as sign-off takes it, in ps
+proc report_clock_spread {stage} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend pins [get_pins [$inst getName]/clk]
+    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  foreach scene [sta::scenes] {
+    set registers {}
+    set macros {}
+    foreach pin $pins {
+      with_output_to_variable text {report_arrival -scene [$scene name] -digits 2 $pin}
+      if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+      }
+      set middle [expr {($early + $late) / 2.0}]
+      if {[string match */clk [get_full_name $pin]]} {
+        lappend macros [list [get_full_name $pin] $middle]
+      } else {
+        lappend registers $middle
+      }
+    }
+    set all [concat $registers [lmap item $macros {lindex $item 1}]]
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    puts [format "clock %s %s: registers %.1f to %.1f (mean %.1f), with SRAMs %.1f to %.1f, spread %.1f ps" \
+      $stage [$scene name] [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $mean \
+      [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+      [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    foreach item $macros {
+      puts [format "  %-24s %.1f ps" {*}$item]
+    }
+  }
+}

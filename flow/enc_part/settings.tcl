@@ -11,3 +11,14 @@ set tap_distance 25
 
 # Placement
 set place_density 0.70
+
+# Clock tree
+set clock_max_skew 40
+set clock_max_slew 45
+
+# Repair after the tree
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+set route_load_limit 8
