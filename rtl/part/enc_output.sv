@@ -113,7 +113,7 @@ module enc_output (
 
   assign out_valid = rst_n && filled[0];
   assign out_data = entry_data[0];
-  assign out_last = entry_last[0];
+  assign out_last = filled[0] && entry_last[0];
   assign payload_sent = pop && entry_payload[0];
   assign codeword_sent = pop && entry_last[0];
   assign idle = !filled[0] && !pipe_valid && !in_parity && issue_count == 8'd0;
