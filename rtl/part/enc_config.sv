@@ -27,7 +27,8 @@ module enc_config (
   output logic [1:0][6:0]   e_shift,
 
   output logic              config_valid,
-  output logic              commit_mismatch
+  output logic              commit_mismatch,
+  output logic              write_pending
 );
 
   localparam logic [1:0] TARGET_COLUMN = 2'd0;
@@ -36,22 +37,43 @@ module enc_config (
   localparam logic [1:0] TARGET_COMMIT = 2'd3;
 
   logic             accept;
+  logic             write_gap;
+  logic [9:0]       write_address;
+  logic [63:0]      write_data;
   logic [2:0][63:0] gap_stage;
   logic [15:0]      beat_count;
   logic             table_write;
   logic             commit;
   logic [3:0]       row;
 
-  // Apply each beat in the cycle it is accepted
+  // Apply each beat in the cycle it is accepted, but the SRAM writes
   assign cfg_ready = rst_n && allowed;
   assign accept = cfg_valid && cfg_ready;
   assign table_write = accept && cfg_target != TARGET_COMMIT;
   assign commit = accept && cfg_target == TARGET_COMMIT;
 
+  // Register each SRAM write, because the gap SRAMs lie at the far edge from
+  // the configuration port. A codeword's first column read, or its first gap
+  // read, comes at least a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_pending <= 1'b0;
+    else
+      write_pending <= accept && (cfg_target == TARGET_COLUMN || (cfg_target == TARGET_GAP && cfg_address[1:0] == 2'd3));
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      write_gap <= cfg_target == TARGET_GAP;
+      write_address <= cfg_address;
+      write_data <= cfg_data;
+    end
+  end
+
   // Write the column table
-  assign column_write = accept && cfg_target == TARGET_COLUMN;
-  assign column_address = cfg_address[6:0];
-  assign column_data = cfg_data;
+  assign column_write = write_pending && !write_gap;
+  assign column_address = write_address[6:0];
+  assign column_data = write_data;
 
   // Stage four beats for each gap row
   always_ff @(posedge clk) begin
@@ -60,11 +82,11 @@ module enc_config (
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_gap
-    assign gap_write[m] = accept && cfg_target == TARGET_GAP && cfg_address[1:0] == 2'd3 && cfg_address[3:2] == 2'(m);
+    assign gap_write[m] = write_pending && write_gap && write_address[3:2] == 2'(m);
   end
 
-  assign gap_address = cfg_address[9:4];
-  assign gap_data = {cfg_data, gap_stage[2], gap_stage[1], gap_stage[0]};
+  assign gap_address = write_address[9:4];
+  assign gap_data = {write_data, gap_stage[2], gap_stage[1], gap_stage[0]};
 
   // Load the shift registers
   assign row = cfg_address[3:0];

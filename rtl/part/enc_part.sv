@@ -60,6 +60,7 @@ module enc_part #(
   logic [1:0][6:0]     e_shift;
   logic                config_valid;
   logic                commit_mismatch;
+  logic                config_write_pending;
   logic                config_allowed;
 
   // Intake and accumulation
@@ -187,7 +188,8 @@ module enc_part #(
     .e_valid         (e_valid),
     .e_shift         (e_shift),
     .config_valid    (config_valid),
-    .commit_mismatch (commit_mismatch)
+    .commit_mismatch (commit_mismatch),
+    .write_pending   (config_write_pending)
   );
 
   assign status_config_valid = config_valid;
@@ -394,7 +396,7 @@ module enc_part #(
 
   // Hand the SRAMs to the memory test
   assign drained = intake_idle && !(|context_busy) && !sequencer_running && !parity_full
-                   && unsent_empty && tag_empty && output_idle;
+                   && unsent_empty && tag_empty && output_idle && !config_write_pending;
 
   enc_bist_collar u_bist_collar (
     .clk                       (clk),
