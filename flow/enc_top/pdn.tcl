@@ -57,12 +57,14 @@ foreach net {VDD VSS} {
 }
 
 # Lay the bumps on a grid over the die
-# Columns alternate VDD and VSS, starting with VDD at the west edge.
+# Take as many columns and rows as fit with every pad inside the die, and
+# centre them. Columns alternate VDD and VSS, starting with VDD at the west
+# edge.
 set die [[block] getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
-set columns [expr {round($die_width / $bump_pitch)}]
-set rows [expr {round($die_height / $bump_pitch)}]
+set columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
+set rows [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
 set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 puts [format "pdn: %d x %d bumps at %.1f um, first at %.3f %.3f" $columns $rows $bump_pitch $first_x $first_y]

@@ -4,6 +4,7 @@ source flow/common/settings.tcl
 source flow/common/platform.tcl
 source flow/common/procs.tcl
 source flow/enc_top/settings.tcl
+source flow/common/scan_stitch.tcl
 
 read_platform_liberty SS
 read_liberty $part_lib
@@ -19,11 +20,10 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max
 
-# Take the tool set-up's own repair settings, where it gives any
-if {[info exists ::env(PLACE_HOOK)]} {
-  puts "place: settings from $::env(PLACE_HOOK)"
-  source $::env(PLACE_HOOK)
-}
+# Stitch the top's own chains by location
+# The partitions hold chains 0 to 7, so the top's flops take 8 to 15.
+stitch_scan_chains 8 scan_in scan_out BUFx2_ASAP7_75t_R 5.0 8
+global_connect
 
 # Buffer long wires and fix slew and load
 repair_design
@@ -35,10 +35,9 @@ report_worst_slack -max
 repair_timing -setup
 detailed_placement
 
-# Repair again with the far misses set apart
-# While the scan hops to the east ports miss by over 600 ps, the first
-# repair judges the clock out of reach and stops early. The second sees
-# those ends lie far behind the rest, sets them apart and closes the others.
+# Repair again from the repaired netlist
+# The first pass goes by the worst end and leaves a few near misses (nine
+# on the first full netlist), which a second pass closes.
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
