@@ -190,11 +190,11 @@ proc fence_instances {name box patterns} {
   puts [format "floorplan: fence %s holds %d cells in %.1f %.1f %.1f %.1f" $name $members {*}$box]
 }
 
-# Fence each stream's west slice beside its pins
+# Fence each stream's west slice and port reset beside its pins
 set west_fence [list $core_margin [expr {$core_margin + $edge_fence_width}]]
 for {set stream 0} {$stream < 8} {incr stream} {
   lassign [dict get $stream_bands $stream] y0 y1
-  fence_instances west_slice_$stream [list {*}[lindex $west_fence 0] $y0 [lindex $west_fence 1] $y1] [list \
+  fence_instances west_slice_$stream [list [lindex $west_fence 0] $y0 [lindex $west_fence 1] $y1] [list \
     "^g_stream\\\[$stream\\\]\\.u_ingest\\.g_stage\\\[0\\\]\\." \
     "^g_stream_port_reset\\\[$stream\\\]\\."]
 }

@@ -16,7 +16,7 @@ source flow/common/rc.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Spread the top cells if the stage has not placed them
+# Place the top cells for the estimate if the stage has not
 set unplaced 0
 foreach inst [[block] getInsts] {
   if {![$inst isPlaced]} {
