@@ -18,7 +18,12 @@ foreach master $sram_masters {
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tie_low_master TIELOx1_ASAP7_75t_R
-set filler_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+
+# Fill each threshold's rows with its own fillers
+set filler_masters {}
+foreach vt {R L SL} {
+  lappend filler_masters FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
 
 # Keep the fractional drive strengths out, as the platform does, and keep
 # repair from turning logic into scan flops or clock gates.

@@ -33,10 +33,19 @@ foreach line [split [string map [list "\\\n" " "] $text] \n] {
   }
 }
 close $sink
-read_sdc $model_sdc
+
+# Time a routed stage on its extracted wires and built tree
 source flow/common/rc.tcl
-if {$stage ne "pdn"} {
-  estimate_parasitics -placement
+if {$stage in {route final}} {
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  set ::clock_tree_built 1
+  read_sdc $model_sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $model_sdc
+  if {$stage ne "pdn"} {
+    estimate_parasitics -placement
+  }
 }
 
 # Write the LEF once, from the slow session

@@ -12,6 +12,13 @@ read_platform_lefs
 read_def [build_file $stage.def]
 
 # Write the picture headless; with -gui this build fails to save it.
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  [build_file $stage.png]
-puts "wrote [build_file $stage.png]"
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+set picture [build_file $stage.png]
+if {[info exists ::env(PICTURE_FILE)]} {
+  set picture $::env(PICTURE_FILE)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
+puts "wrote $picture"
