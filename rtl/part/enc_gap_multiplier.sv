@@ -20,20 +20,26 @@ module enc_gap_multiplier (
   output logic [3:0]          p1_bits
 );
 
+  logic               stress;
   logic [5:0]         stress_address;
   logic [3:0][31:0]   partial;
 
-  // Step the stress address every cycle
+  // Register the stress level, since the gap SRAMs lie at the far edge from
+  // the port, and step the stress address every cycle
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      stress <= 1'b0;
       stress_address <= 6'd0;
-    else if (gap_stress)
-      stress_address <= stress_address + 6'd1;
+    end else begin
+      stress <= gap_stress;
+      if (stress)
+        stress_address <= stress_address + 6'd1;
+    end
   end
 
   // Share each port between configuration writes and reads
   for (genvar m = 0; m < 4; m++) begin : g_sram
-    assign sram_chip_enable[m] = config_write[m] || gap_read || gap_stress;
+    assign sram_chip_enable[m] = config_write[m] || gap_read || stress;
     assign sram_write_enable[m] = config_write[m];
     assign sram_address[m] = config_write[m] ? config_address : (gap_read ? gap_address : stress_address);
   end
