@@ -1,4 +1,4 @@
-# Netlist of a layout stage
+# Netlist and parasitics of a layout stage
 
 set level $::env(LEVEL)
 set stage $::env(STAGE)
@@ -13,3 +13,18 @@ if {![file exists $database]} {
 read_db $database
 write_verilog $netlist
 puts "wrote $netlist from $database"
+
+# Extract the routed wires, or estimate them from the placement before routing
+if {[info exists ::env(SPEF)]} {
+  source flow/common/platform.tcl
+  source flow/common/rc.tcl
+  if {$stage in {route final}} {
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $::env(SPEF)
+    puts "wrote $::env(SPEF), extracted from the routing"
+  } else {
+    read_platform_liberty SS
+    estimate_parasitics -placement -spef_file $::env(SPEF)
+    puts "wrote $::env(SPEF), estimated from the placement"
+  }
+}

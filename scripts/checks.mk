@@ -4,7 +4,7 @@ include tools/checks_tools.mk
 
 PYTHON ?= python3
 
-.PHONY: check-reset-x check-reset-x-netlist check-slvt check-scan-shift
+.PHONY: check-reset-x check-reset-x-netlist check-slvt check-scan-shift check-skew check-flat-timing
 
 # Layout stage that the layout checks read (placed now, final once routed)
 CHECK_STAGE ?= placed
@@ -29,12 +29,27 @@ CHECK_NETLISTS := build/checks/netlists
 PART_CHECK_NETLIST ?= $(CHECK_NETLISTS)/enc_part_$(CHECK_STAGE).v
 TOP_CHECK_NETLIST ?= $(CHECK_NETLISTS)/enc_top_$(CHECK_STAGE).v
 
+# The parasitics beside each netlist are extracted from a routed stage and
+# estimated from the placement before it.
+PART_CHECK_SPEF ?= $(CHECK_NETLISTS)/enc_part_$(CHECK_STAGE).spef
+TOP_CHECK_SPEF ?= $(CHECK_NETLISTS)/enc_top_$(CHECK_STAGE).spef
+
 $(CHECK_NETLISTS)/%_$(CHECK_STAGE).v: build/%/$(CHECK_STAGE).odb scripts/check_write_netlist.tcl
 	mkdir -p $(CHECK_NETLISTS)
-	LEVEL=$* STAGE=$(CHECK_STAGE) NETLIST=$@ $(PNR) scripts/check_write_netlist.tcl
+	LEVEL=$* STAGE=$(CHECK_STAGE) NETLIST=$@ SPEF=$(CHECK_NETLISTS)/$*_$(CHECK_STAGE).spef $(PNR) scripts/check_write_netlist.tcl
 
 # Scan shift through every chain
 check-scan-shift: $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	$(PYTHON) scripts/check_scan_shift.py --self-test --simulator '$(CHECK_SIMULATOR)'
 	$(PYTHON) scripts/check_scan_shift.py --level enc_part --netlist $(PART_CHECK_NETLIST) --stitch-log build/enc_part/place.log --simulator '$(CHECK_SIMULATOR)'
 	$(PYTHON) scripts/check_scan_shift.py --level enc_top --netlist $(TOP_CHECK_NETLIST) --part-netlist $(PART_CHECK_NETLIST) --simulator '$(CHECK_SIMULATOR)'
+
+# Clock skew within the partition
+check-skew: $(PART_CHECK_NETLIST)
+	$(PYTHON) scripts/check_timing.py --self-test --pnr '$(PNR)'
+	$(PYTHON) scripts/check_timing.py --sessions skew --stage $(CHECK_STAGE) --part-netlist $(PART_CHECK_NETLIST) --part-spef $(PART_CHECK_SPEF) --pnr '$(PNR)'
+
+# Flat timing and skew across the hierarchy, every mode at SS and FF
+check-flat-timing: $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	$(PYTHON) scripts/check_timing.py --self-test --pnr '$(PNR)'
+	$(PYTHON) scripts/check_timing.py --sessions flat --stage $(CHECK_STAGE) --part-netlist $(PART_CHECK_NETLIST) --top-netlist $(TOP_CHECK_NETLIST) --part-spef $(PART_CHECK_SPEF) --top-spef $(TOP_CHECK_SPEF) --pnr '$(PNR)'
