@@ -49,10 +49,10 @@ a swapped flop is rebuilt and leaves its group. The read-return port
 reset synchronizer is not fenced, so that the placer can trade the rst_n
 bound against the rr_out_valid budget.
 
-The fences were judged while the func constraints still timed the scan
-hops and bounded rst_n to one period. The table gives the worst slack of
-each class of failing ends after placement, in ps, on the netlist and
-abstract of that day (28,762 cells, partition 223.6 x 113.1 um).
+The fences were first judged while the func constraints still timed the
+scan hops and bounded rst_n to one period, on the netlist of that day
+(28,762 cells). The table gives the worst slack of each class of failing
+ends after placement, in ps.
 
 ==================================  ==========  ===========  ===========
 Class                               No fences   Edge fences  All fences
@@ -66,8 +66,29 @@ TNS of the stage report (ns)        -152.5      -80.0        -14.0
 
 The scan hops between the east scan ports and the west partitions lie 780
 to 880 um apart, and the far port synchronizers 760 um from the rst_n
-pin, so no placement could meet them. The func constraints now leave the
-scan paths to mode shift and bound rst_n to two periods.
+pin, so no placement could meet them. While they missed by over 600 ps
+the repair stopped early, so these figures overstate what the fences
+gain on their own. The func constraints now leave the scan paths to mode
+shift and bound rst_n to two periods, and on the present netlist the
+same three floorplans compare as follows.
+
+=================================  ==========  ===========  ===========
+Figure                             No fences   Edge fences  All fences
+=================================  ==========  ===========  ===========
+Worst setup slack (ps)             +27.3       -23.2        +52.9
+TNS (ps)                           0           -32.0        0
+West slices, median x (um)         120.4       7.7          7.8
+Read-return stages, x (um)         178, 515,   7, 494, 964  7, 494, 964
+                                   845
+=================================  ==========  ===========  ===========
+
+Without fences setup still closes, but the west slices lie up to 218 um
+and the read-return end stages 178 and 128 um inside the die. The port
+paths then carry that wire inside their budgets, and the clock branches
+to the edge registers, which the plan length-matches, no longer end at
+the edges. The fences keep those registers where the plan puts them, and
+the spine fences recover the slack that the edge fences alone cost at the
+decoders' configuration outputs.
 
 Present result
 --------------
