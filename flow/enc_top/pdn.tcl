@@ -25,8 +25,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #   V6: six cuts (8.2 ohm each) carry 0.3 mA where M7 meets an M6 pin.
 #   M5 and M6: the register slices in the spine and edge columns switch
 #   every cycle under the virus load and feed on M1 and M2 rails. At
-#   10.8 um per net the floorplan estimate read 4.9%, at 5.4 um 2.5%, so
-#   5.4 um is kept. M6 then takes about 15% of the spine's M6 tracks.
+#   10.8 um per net the floorplan estimate read 4.4% on VSS, at 5.4 um
+#   1.8%, so 5.4 um is kept. M6 then takes about 15% of the spine's M6
+#   tracks.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
