@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import signal
 import sys
 from pathlib import Path
 
@@ -348,6 +349,12 @@ def main():
     parser.add_argument("--timeout", type=int, default=TIME_LIMIT_S, help="seconds per simulation")
     parser.add_argument("--self-test", action="store_true", help="run the bad-input case in tests/cases")
     arguments = parser.parse_args()
+
+    def timed_out(signum, frame):
+        raise CheckError(f"time-out after {2 * arguments.timeout} s")
+
+    signal.signal(signal.SIGALRM, timed_out)
+    signal.alarm(2 * arguments.timeout)
 
     try:
         if arguments.self_test:

@@ -15,9 +15,12 @@ check-reset-x:
 	$(PYTHON) scripts/check_reset_x.py --self-test --simulator '$(CHECK_SIMULATOR)'
 	$(PYTHON) scripts/check_reset_x.py --simulator '$(CHECK_SIMULATOR)'
 
-check-reset-x-netlist: build/enc_part/1_synth.v build/enc_top/1_synth.v
-	$(PYTHON) scripts/check_reset_x.py --level enc_part --netlist build/enc_part/1_synth.v --simulator '$(CHECK_SIMULATOR)'
-	$(PYTHON) scripts/check_reset_x.py --level enc_top --netlist build/enc_top/1_synth.v --simulator '$(CHECK_SIMULATOR)'
+PART_RESET_NETLIST ?= build/enc_part/1_synth.v
+TOP_RESET_NETLIST ?= build/enc_top/1_synth.v
+
+check-reset-x-netlist: $(PART_RESET_NETLIST) $(TOP_RESET_NETLIST)
+	$(PYTHON) scripts/check_reset_x.py --level enc_part --netlist $(PART_RESET_NETLIST) --simulator '$(CHECK_SIMULATOR)'
+	$(PYTHON) scripts/check_reset_x.py --level enc_top --netlist $(TOP_RESET_NETLIST) --part-netlist $(PART_RESET_NETLIST) --simulator '$(CHECK_SIMULATOR)'
 
 # SLVT share of every level
 check-slvt: $(foreach level,$(CHECK_LEVELS),build/$(level)/$(CHECK_STAGE).odb)
@@ -42,7 +45,7 @@ $(CHECK_NETLISTS)/%_$(CHECK_STAGE).v: build/%/$(CHECK_STAGE).odb scripts/check_w
 check-scan-shift: $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	$(PYTHON) scripts/check_scan_shift.py --self-test --simulator '$(CHECK_SIMULATOR)'
 	$(PYTHON) scripts/check_scan_shift.py --level enc_part --netlist $(PART_CHECK_NETLIST) --stitch-log build/enc_part/place.log --simulator '$(CHECK_SIMULATOR)'
-	$(PYTHON) scripts/check_scan_shift.py --level enc_top --netlist $(TOP_CHECK_NETLIST) --part-netlist $(PART_CHECK_NETLIST) --simulator '$(CHECK_SIMULATOR)'
+	$(PYTHON) scripts/check_scan_shift.py --level enc_top --netlist $(TOP_CHECK_NETLIST) --part-netlist $(PART_CHECK_NETLIST) --stitch-log build/enc_top/place.log --simulator '$(CHECK_SIMULATOR)'
 
 # Clock skew within the partition
 check-skew: $(PART_CHECK_NETLIST)
