@@ -2,6 +2,7 @@
 
 source flow/common/platform.tcl
 
+# Environment value or a default
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -30,6 +31,7 @@ set skew_limit(hierarchy) 120.0
 set misses 0
 puts "CHECK session $scope $mode $corner stage $stage"
 
+# Stop on a missing input
 proc require_file {path what} {
   if {![file exists $path]} {
     puts "CHECK error: missing $what $path"
@@ -37,6 +39,7 @@ proc require_file {path what} {
   }
 }
 
+# Count a figure beyond its limit
 proc judge {value limit sense} {
   set passed [expr {$sense eq "max" ? $value <= $limit : $value >= $limit}]
   if {!$passed} {
