@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include scripts/checks.mk
 
 PYTHON ?= python3
 PART := build/enc_part

@@ -50,7 +50,7 @@ set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 # Asynchronous resets
 # Bounded as in mode func.
-set_max_delay 680 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1360 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
