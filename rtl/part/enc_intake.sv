@@ -55,7 +55,8 @@ module enc_intake #(
   logic         accept;
   logic         start;
   logic         keep;
-  logic         next_busy;
+  logic         next_free;
+  logic         next_context_coming;
 
   logic         beat_valid;
   logic [63:0]  beat_data;
@@ -69,13 +70,13 @@ module enc_intake #(
   logic         allocate;
   logic         allocate_context;
 
-  // Admit codewords
-  assign next_busy = (CONTEXTS == 1) ? context_busy[0] : context_busy[next_context];
+  logic [CONTEXTS-1:0] busy_coming;
 
+  // Admit codewords
   always_comb begin
     start_allowed = !cfg_valid && !start_hold;
     if (config_valid)
-      start_allowed = start_allowed && !next_busy && !tag_full && unsent_room;
+      start_allowed = start_allowed && next_free && !tag_full && unsent_room;
   end
 
   assign in_ready = rst_n && (in_codeword ? (discarding || unsent_room) : start_allowed);
@@ -101,8 +102,7 @@ module enc_intake #(
         discarding <= !config_valid;
         beat_count <= 8'd1;
         current_context <= next_context;
-        if (config_valid && CONTEXTS == 2)
-          next_context <= !next_context;
+        next_context <= next_context_coming;
       end else if (discarding) begin
         in_codeword <= !in_last;
       end else begin
@@ -214,16 +214,34 @@ module enc_intake #(
   end
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    always_comb begin
+      if (tag_write && (CONTEXTS == 1 || next_context == 1'(c)))
+        busy_coming[c] = 1'b1;
+      else if (context_release[c])
+        busy_coming[c] = 1'b0;
+      else
+        busy_coming[c] = context_busy[c];
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n)
         context_busy[c] <= 1'b0;
-      else if (tag_write && (CONTEXTS == 1 || next_context == 1'(c)))
-        context_busy[c] <= 1'b1;
-      else if (context_release[c])
-        context_busy[c] <= 1'b0;
+      else
+        context_busy[c] <= busy_coming[c];
     end
 
     assign context_clear[c] = allocate && (CONTEXTS == 1 || allocate_context == 1'(c));
+  end
+
+  // Keep a flag for the next context being free, so that in_ready comes
+  // from flags alone
+  assign next_context_coming = (tag_write && CONTEXTS == 2) ? !next_context : next_context;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      next_free <= 1'b1;
+    else
+      next_free <= (CONTEXTS == 1) ? !busy_coming[0] : !busy_coming[next_context_coming];
   end
 
   assign idle = !in_codeword && !beat_valid && !column_valid && !second_phase;

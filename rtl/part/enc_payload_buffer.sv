@@ -61,20 +61,32 @@ module enc_payload_buffer (
     end
   end
 
-  // Count the beats written to the SRAMs and not yet read. The readable flag
-  // is chosen from compares made ahead, to keep the read request out of them.
+  // Count the beats written to the SRAMs and not yet read. The count and the
+  // readable flag are chosen from sums and compares made ahead, to keep the
+  // read request out of them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       available <= 9'd0;
       readable <= 1'b0;
     end else begin
-      available <= available + {8'd0, staged_commit} + {8'd0, direct_commit} - {8'd0, read_request};
       case ({staged_commit, direct_commit, read_request})
-        3'b000:  readable <= available != 9'd0;
-        3'b001:  readable <= available != 9'd1;
-        3'b011,
-        3'b101:  readable <= available != 9'd0;
-        default: readable <= 1'b1;
+        3'b001: begin
+          available <= available - 9'd1;
+          readable <= available != 9'd1;
+        end
+        3'b010,
+        3'b100,
+        3'b111: begin
+          available <= available + 9'd1;
+          readable <= 1'b1;
+        end
+        3'b110: begin
+          available <= available + 9'd2;
+          readable <= 1'b1;
+        end
+        default: begin
+          readable <= available != 9'd0;
+        end
       endcase
     end
   end
