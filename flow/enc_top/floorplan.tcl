@@ -31,12 +31,25 @@ initialize_floorplan -site $site_name \
 source $platform_dir/openRoad/make_tracks.tcl
 apply_routing_layers
 
+# Put the partitions' pins on the top's tracks
+# Their signal pins lie on the partition's own M3 and M5 tracks, so each
+# partition must stand a whole number of both pitches and of the site
+# (0.432 um) from the die's origin, or the router finds no way into them.
+# The row moves east by the remainder and the die keeps its size.
+set track_step 0.432
+set part_step [expr {$part_width + $channel}]
+if {abs($part_step / $track_step - round($part_step / $track_step)) > 1e-6} {
+  error "partition step $part_step um is off the $track_step um track grid"
+}
+set first_x [expr {ceil($edge_column / $track_step - 1e-6) * $track_step}]
+puts [format "floorplan: partitions from x %.3f um, %.3f um apart" $first_x $part_step]
+
 # Place the partitions
 set south_y $strip
 set north_y [expr {$strip + $part_height + $spine}]
 set part_boxes {}
 for {set column 0} {$column < 4} {incr column} {
-  set x [expr {$edge_column + $column * ($part_width + $channel)}]
+  set x [expr {$first_x + $column * $part_step}]
   set north [find_instance enc_part "^u_part$column\$"]
   set south [find_instance enc_part "^u_part[expr {$column + 4}]\$"]
   place_macro -macro_name [$north getName] -location [list $x $north_y] -orientation R0 -exact
