@@ -26,7 +26,7 @@ their ``test`` plusarg.
        the single parity register, and from the ninth codeword the first
        parity beat left at L+559.
      - serious
-     - Intake accepts a payload beat only while fewer than 96 payload beats
+     - Intake accepts a payload beat only while fewer than 92 payload beats
        are unsent, which paces it by the output. Parity latency is measured
        on every codeword of every run, not only on codewords that find the
        output idle.

@@ -515,7 +515,7 @@ resource, and what you will observe.
        stop.
    * - parity register
      - Codeword N's parity has left before codeword N+1's last payload beat can
-       be accepted, because intake holds at 96 unsent payload beats and the
+       be accepted, because intake holds at 92 unsent payload beats and the
        output sends N's parity before N+1's payload. Pass 2 never overwrites
        unsent parity.
    * - channel tags

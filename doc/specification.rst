@@ -211,15 +211,19 @@ Throughput
 A codeword needs 257 input cycles (the header and 256 payload beats) and 288
 output cycles. Left free, intake would run ahead of the output, pass 2 would
 wait for the single parity register, and latency would grow with every
-codeword. Intake therefore accepts a payload beat only while fewer than 96
-payload beats are written but not yet sent (``UNSENT_LIMIT`` = 96). In steady
-state the count stays at 96. Intake takes one beat for each payload beat that
+codeword. Intake therefore accepts a payload beat only while fewer than 92
+payload beats are written but not yet sent (``UNSENT_LIMIT`` = 92). In steady
+state the count stays at 92. Intake takes one beat for each payload beat that
 leaves and none while parity beats leave, so the output, not the buffer size,
 paces the intake.
 
-At L at most 96 payload beats are unsent, and they take at least 96 cycles to
+At L at most 92 payload beats are unsent, and they take at least 92 cycles to
 leave. The parity is ready 90 cycles after L, so it follows the last payload
-beat directly, about 97 cycles after L. Meanwhile the next codeword's payload
+beat directly, 92 to 96 cycles after L. The limit sets both margins. Below 89
+the parity is not ready when the payload has left, the output idles and the
+interval grows past 288 cycles. Each beat above 92 adds a cycle of latency
+and takes it from the 101-cycle limit. At 92 both margins are three cycles
+or more. Meanwhile the next codeword's payload
 has been entering the buffer since L, so it follows the parity directly. The
 output has no idle cycle and sends one codeword every 288 cycles. Because the
 next codeword's L comes only after at least 160 of its beats have left, the
@@ -237,7 +241,7 @@ odd beats in the other, so that each single-port SRAM sees at most one write
 and one read every two cycles. When a write and a read meet on one SRAM, the
 write waits one cycle in a staging register. Because both streams alternate
 between the SRAMs, the staged write always finds its SRAM free in the next
-cycle. The 512 beats hold two codewords' payload, well above the 96 that the
+cycle. The 512 beats hold two codewords' payload, well above the 92 that the
 unsent limit allows, so intake never overwrites a beat that has not been sent.
 
 The parity register holds one codeword's 2048 parity bits. The output reads

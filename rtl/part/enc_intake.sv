@@ -1,7 +1,7 @@
 // Codeword intake
 module enc_intake #(
   parameter int CONTEXTS     = 2,
-  parameter int UNSENT_LIMIT = 96
+  parameter int UNSENT_LIMIT = 92
 ) (
   input  logic                clk,
   input  logic                rst_n,
