@@ -504,7 +504,7 @@ module enc_top_tb;
       push_beat(stream, scratch[i], i == payload_sent - 1 && extra_beats == 0, 1'b0,
                 i == 0, i == taken - 1, ticket);
     for (int i = 0; i < extra_beats; i++)
-      push_beat(stream, {$urandom, $urandom}, i == extra_beats - 1);
+      push_beat(stream, trap_word(i), i == extra_beats - 1);
     return ticket;
   endfunction
 
@@ -515,11 +515,18 @@ module enc_top_tb;
                           PAYLOAD_BEATS, 0, optional);
   endfunction
 
-  // Queue a frame with the given header and random body beats
+  // Beats that the decoder must discard repeat a column frame and a commit
+  // that would load code B's column 0. A decoder that took any of them as
+  // a header would corrupt every later codeword of code A.
+  function automatic logic [63:0] trap_word(int index);
+    return code_a_column0_bad[index % 4];
+  endfunction
+
+  // Queue a frame with the given header and trap beats as its body
   function automatic void queue_raw_frame(int stream, logic [63:0] header, int body_beats);
     push_beat(stream, header, body_beats == 0, 1'b1);
     for (int i = 0; i < body_beats; i++)
-      push_beat(stream, {$urandom, $urandom} & 64'h0000_FFFF_FFFF_FFFF, i == body_beats - 1);
+      push_beat(stream, trap_word(i), i == body_beats - 1);
   endfunction
 
   function automatic void queue_commit(int stream, int count);
@@ -1158,6 +1165,20 @@ module enc_top_tb;
       for (int i = 0; i < 6; i++)
         void'(queue_vector_codeword(k, pattern[i], SOURCE_A_CW, (seed + 3 * k + i) % 16));
     end
+
+    // Hold the odd channels, then every channel, long enough to fill the
+    // partitions, then go back to random stalls
+    wait_cycles(CODE_A_CONFIG_WORDS + 400);
+    note("odd channels held");
+    for (int n = 1; n < channel_count; n += 2)
+      output_stall_percent[n] = 100;
+    wait_cycles(600);
+    note("every channel held");
+    for (int n = 0; n < channel_count; n++)
+      output_stall_percent[n] = 100;
+    wait_cycles(400);
+    for (int n = 0; n < channel_count; n++)
+      output_stall_percent[n] = 20 + $urandom_range(20);
     wait_drain("channels", 40000);
   endtask
 
@@ -1217,11 +1238,11 @@ module enc_top_tb;
     check_status("after the reload", status, 8'h30, 8'h30, 8'hFF);
   endtask
 
-  // One malformed frame per stream, then good codewords on every stream.
-  // Round 0 and round 1 are separated by rst_n, which clears the sticky bits.
-  task automatic queue_malformed(int round, int stream);
+  // Queue malformed frame number 0 to 15. Only number 9 leaves the
+  // partition's discard bit set.
+  task automatic queue_malformed(int number, int stream);
     logic [63:0] header;
-    case (round * 8 + stream)
+    case (number)
       0: begin
         header = make_header(KIND_CODEWORD, 1'b0, TARGET_COLUMN, 10'd0, 12'd256);
         header[48] = ~header[48];
@@ -1260,7 +1281,7 @@ module enc_top_tb;
         header = make_header(KIND_CONFIG, 1'b0, TARGET_SHIFT, 10'd0, 12'd16);
         push_beat(stream, header, 1'b0, 1'b1);
         for (int i = 0; i < 20; i++)
-          push_beat(stream, i < 16 ? code_a_config[128 + 1 + 1024 + 1 + 1 + i] : 64'hFFFF_FFFF_FFFF_FFFF,
+          push_beat(stream, i < 16 ? code_a_config[128 + 1 + 1024 + 1 + 1 + i] : trap_word(i - 16),
                     i == 19);
         queue_commit(stream, 16);
       end
@@ -1280,8 +1301,12 @@ module enc_top_tb;
     endcase
   endtask
 
+  // Each stream sends eight malformed frames a round, each followed by a good
+  // codeword, so that every case meets every decoder over the two rounds.
+  // The rounds are separated by rst_n, which clears the sticky bits.
   task automatic run_malformed();
     logic [35:0] status;
+    logic [7:0] discard;
     rr_mode = 1;
     for (int round = 0; round < 2; round++) begin
       if (round > 0) begin
@@ -1290,14 +1315,19 @@ module enc_top_tb;
         wait_cycles(RESET_ACCEPT_EDGES);
       end
       load_all(CODE_A);
-      for (int k = 0; k < stream_count; k++) begin
-        queue_malformed(round, k);
-        void'(queue_vector_codeword(k, 1'b0, SOURCE_A_CW, k + round));
-        void'(queue_vector_codeword(k, 1'b1, SOURCE_A_CW, k + round + 1));
-      end
-      wait_drain($sformatf("malformed round %0d", round), 20000);
+      discard = '0;
+      for (int k = 0; k < stream_count; k++)
+        for (int j = 0; j < 8; j++) begin
+          int number;
+          number = (k + j + 8 * round) % 16;
+          if (number == 9)
+            discard[k] = 1'b1;
+          queue_malformed(number, k);
+          void'(queue_vector_codeword(k, 1'(j), SOURCE_A_CW, (k + j + round) % 16));
+        end
+      wait_drain($sformatf("malformed round %0d", round), 30000);
       read_status(status);
-      check_status($sformatf("malformed round %0d", round), status, 8'hFF, round == 1 ? 8'h02 : 8'h00, 8'hFF);
+      check_status($sformatf("malformed round %0d", round), status, 8'hFF, discard, 8'hFF);
     end
   endtask
 
@@ -1626,10 +1656,17 @@ module enc_top_tb;
         optional_marked = 1;
       end
     join_none
-    note("BIST requested in mid-traffic");
+    // Partitions 5 and 7 are held by their channels, which delays the drain
+    for (int n = 10; n < 16; n++)
+      if (n / 2 != 6)
+        output_stall_percent[n] = 100;
+    note("BIST requested in mid-traffic, partitions 5 and 7 stalled");
     write_control(1'b1, 1'b0, previous);
     wait (optional_marked);
-    wait_march(6, status);
+    wait_cycles(1500);
+    for (int n = 10; n < 16; n++)
+      output_stall_percent[n] = 0;
+    wait_march(8, status);
     if (status[2])
       fail("BIST failed without a fault");
     wait_drain("after BIST in traffic", 30000);
