@@ -49,3 +49,14 @@ set top_power 0.072
 
 # Placement
 set place_density 0.6
+
+# Clock tree
+set clock_max_skew 30
+set clock_max_slew 45
+
+# Repair after the tree
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+set route_load_limit 8
