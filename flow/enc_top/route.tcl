@@ -1,0 +1,68 @@
+# Top routing
+
+source flow/common/settings.tcl
+source flow/common/platform.tcl
+source flow/common/procs.tcl
+source flow/enc_top/settings.tcl
+source flow/enc_top/clock_report.tcl
+
+read_platform_corners {SS FF}
+read_liberty -corner ss $part_views/enc_part_ss.lib
+read_liberty -corner ff $part_views/enc_part_ff.lib
+read_db [build_file cts.odb]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source flow/common/rc.tcl
+set_dont_use $dont_use_cells
+apply_routing_layers
+count_cells cts
+
+# Route globally; overflow stops the stage
+global_route -congestion_report_file [build_file route_congestion.rpt]
+estimate_parasitics -global_routing
+report_corner_slacks global_route
+
+# Repair setup on the global routes and route the changed nets again
+# Hold waits for extracted wires. The global routes' estimate puts the
+# west half of the tree up to 60 ps later than extraction does, and hold
+# repair on it pads port paths that the routed tree does not need.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file [build_file route_congestion_incremental.rpt]
+estimate_parasitics -global_routing
+count_cells global_route
+report_corner_slacks repaired_global_route
+
+# Route in detail with 8 threads only while the machine has room for them
+proc route_in_detail {report} {
+  set load [lindex [split [string trim [exec cat /proc/loadavg]]] 0]
+  set threads [expr {$load < $::route_load_limit ? 8 : 4}]
+  set_thread_count $threads
+  puts "detailed route: load $load, $threads threads"
+  detailed_route -output_drc [build_file $report] -verbose 1
+  set_thread_count 4
+}
+route_in_detail route_first_drc.rpt
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_corner_slacks first_route
+report_top_clock first_route
+
+# Repair setup and hold on extracted wires and route the changes
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+count_cells route
+route_in_detail route_drc.rpt
+save_stage route
+
+# Time on extracted wires
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_corner_slacks route
+report_top_clock route
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes ff -group_path_count 3 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
