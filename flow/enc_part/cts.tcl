@@ -19,6 +19,7 @@ count_cells placed
 set detached [detach_macro_clocks clk]
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
 attach_macro_clocks $detached
+global_connect
 count_cells clock_tree
 
 # Read the constraints again, so that port budgets count from the mean

@@ -23,6 +23,9 @@ count_cells global_placement
 stitch_scan_chains 8 scan_in scan_out BUFx2_ASAP7_75t_R
 global_connect
 
+# Buffer the ports
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout, then setup
 estimate_parasitics -placement
 repair_design
