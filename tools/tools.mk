@@ -24,11 +24,28 @@ PNR_PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 SIM = poppy sim
 EQCHECK = eqcheck
 
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE = python3 tools/equivalence.py --threads $(EQUIVALENCE_THREADS)
+
 # Synthesized netlist against the RTL, from the synthesis folder's reference
 define EQUIVALENCE_PART
-python3 tools/equivalence.py enc_part build/enc_part/1_synth.v
+$(EQUIVALENCE) enc_part build/enc_part/1_synth.v
 endef
 
 define EQUIVALENCE_TOP
-python3 tools/equivalence.py enc_top build/enc_top/1_synth.v
+$(EQUIVALENCE) enc_top build/enc_top/1_synth.v
+endef
+
+# Routed netlists against the RTL, in function mode
+define EQUIVALENCE_FINAL_PART
+$(EQUIVALENCE) --layout enc_part build/enc_part/final.v
+endef
+
+define EQUIVALENCE_FINAL_TOP
+$(EQUIVALENCE) --layout enc_top build/enc_top/final.v
+endef
+
+# Passes only when the check finds one changed gate of the routed partition
+define EQUIVALENCE_BAD_PART
+$(EQUIVALENCE) --layout --self-test enc_part build/enc_part/final.v
 endef
