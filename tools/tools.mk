@@ -17,6 +17,10 @@ endef
 # Place and route: run one layout Tcl script
 PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 
+# Detailed routing gains most from more threads
+PNR_ROUTE_THREADS ?= 8
+PNR_ROUTE = laypnr -exit -no_init -no_splash -threads $(PNR_ROUTE_THREADS)
+
 # Pictures come from OpenROAD's GUI without a display
 PNR_PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
