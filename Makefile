@@ -12,11 +12,13 @@ PYTHON ?= python3
 PART := build/enc_part
 TOP := build/enc_top
 CORNERS := ss tt ff
+MODES := func shift bist
 
-.PHONY: all vectors model-test synth floorplan pdn place views pictures \
-        check-floorplan bench early ci signoff clean
+.PHONY: all vectors model-test synth floorplan pdn place cts route final views \
+        handoff equivalence check-floorplan bench mutants early ci signoff \
+        signoff-part signoff-top own-checks clean
 
-all: place views
+all: final views handoff
 
 # Stamp the content of a set of files, so that a stage reruns when the text of
 # its inputs changes and not when only their dates do (a fresh clone, a checkout).
@@ -25,12 +27,12 @@ define content_stamp
 $(shell mkdir -p build/stamps; \
   sum=$$(cat $(sort $(wildcard $(2))) /dev/null | md5sum | cut -c1-32); \
   file=build/stamps/$(1); \
-  [ -f $$file ] && [ "$$(cat $$file)" = "$$sum" ] || echo $$sum > $$file; \
+  [ -f $$file ] && [ "$$(cat $$file 2>/dev/null)" = "$$sum" ] || echo $$sum > $$file; \
   echo $$file)
 endef
 
 RTL_FILES := rtl/common/*.sv rtl/part/*.sv rtl/top/*.sv
-FLOW_COMMON := flow/common/*.tcl
+FLOW_COMMON := flow/common/*.tcl flow/common/*.py
 
 # Reference model and vectors
 vectors:
@@ -40,8 +42,8 @@ model-test:
 	$(PYTHON) tests/test_model.py
 
 # Synthesis
-SYNTH_PART_STAMP := $(call content_stamp,synth_part,$(RTL_FILES) designs/enc_part.json constraints/enc_part/func.sdc tools/synth.tcl tools/tools.mk)
-SYNTH_TOP_STAMP := $(call content_stamp,synth_top,$(RTL_FILES) designs/enc_top.json constraints/enc_top/func.sdc tools/synth.tcl tools/tools.mk)
+SYNTH_PART_STAMP := $(call content_stamp,synth_part,$(RTL_FILES) designs/enc_part.json constraints/enc_part/func.sdc tools/synth.tcl)
+SYNTH_TOP_STAMP := $(call content_stamp,synth_top,$(RTL_FILES) designs/enc_top.json constraints/enc_top/func.sdc tools/synth.tcl)
 
 $(PART)/1_synth.v: $(SYNTH_PART_STAMP)
 	mkdir -p $(PART)
@@ -53,42 +55,80 @@ $(TOP)/1_synth.v: $(SYNTH_TOP_STAMP)
 
 synth: $(PART)/1_synth.v $(TOP)/1_synth.v
 
-# Layout stages of one level: floorplan, power grid, placement
+# Layout stages of one level, each saving a database: floorplan, power grid,
+# placement with scan stitching, clock tree, routing, and the finished layout
+# (fill, DEF, netlist, GDS). $(2) lists what the level takes from below it.
 define layout_stages
-$(1)_FLOORPLAN_STAMP := $$(call content_stamp,$(1)_floorplan,$(FLOW_COMMON) flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl)
-$(1)_PDN_STAMP := $$(call content_stamp,$(1)_pdn,$(FLOW_COMMON) flow/$(1)/pdn.tcl flow/$(1)/settings.tcl)
-$(1)_PLACE_STAMP := $$(call content_stamp,$(1)_place,$(FLOW_COMMON) flow/$(1)/place.tcl flow/$(1)/settings.tcl constraints/$(1)/*.sdc)
+$(1)_STAMP_floorplan := $$(call content_stamp,$(1)_floorplan,$(FLOW_COMMON) flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl)
+$(1)_STAMP_pdn := $$(call content_stamp,$(1)_pdn,$(FLOW_COMMON) flow/$(1)/pdn.tcl flow/$(1)/settings.tcl)
+$(1)_STAMP_place := $$(call content_stamp,$(1)_place,$(FLOW_COMMON) flow/$(1)/place.tcl flow/$(1)/settings.tcl constraints/$(1)/*.sdc)
+$(1)_STAMP_cts := $$(call content_stamp,$(1)_cts,$(FLOW_COMMON) flow/$(1)/cts.tcl flow/$(1)/settings.tcl constraints/$(1)/*.sdc)
+$(1)_STAMP_route := $$(call content_stamp,$(1)_route,$(FLOW_COMMON) flow/$(1)/route.tcl flow/$(1)/settings.tcl constraints/$(1)/*.sdc)
+$(1)_STAMP_finish := $$(call content_stamp,$(1)_finish,$(FLOW_COMMON) flow/$(1)/finish.tcl flow/$(1)/settings.tcl)
 
-build/$(1)/floorplan.odb: build/$(1)/1_synth.v $$($(1)_FLOORPLAN_STAMP) $(2)
+build/$(1)/floorplan.odb: build/$(1)/1_synth.v $$($(1)_STAMP_floorplan) $(2)
 	LEVEL=$(1) BUILD=build/$(1) $$(PNR) flow/$(1)/floorplan.tcl 2>&1 | tee build/$(1)/floorplan.log
 
-build/$(1)/pdn.odb: build/$(1)/floorplan.odb $$($(1)_PDN_STAMP)
+build/$(1)/pdn.odb: build/$(1)/floorplan.odb $$($(1)_STAMP_pdn)
 	LEVEL=$(1) BUILD=build/$(1) $$(PNR) flow/$(1)/pdn.tcl 2>&1 | tee build/$(1)/pdn.log
 
-build/$(1)/placed.odb: build/$(1)/pdn.odb $$($(1)_PLACE_STAMP)
+build/$(1)/placed.odb: build/$(1)/pdn.odb $$($(1)_STAMP_place)
 	LEVEL=$(1) BUILD=build/$(1) $$(PNR) flow/$(1)/place.tcl 2>&1 | tee build/$(1)/place.log
+
+build/$(1)/cts.odb: build/$(1)/placed.odb $$($(1)_STAMP_cts)
+	LEVEL=$(1) BUILD=build/$(1) $$(PNR) flow/$(1)/cts.tcl 2>&1 | tee build/$(1)/cts.log
+
+build/$(1)/route.odb: build/$(1)/cts.odb $$($(1)_STAMP_route)
+	LEVEL=$(1) BUILD=build/$(1) $$(PNR_ROUTE) flow/$(1)/route.tcl 2>&1 | tee build/$(1)/route.log
+
+build/$(1)/final.odb: build/$(1)/route.odb $$($(1)_STAMP_finish) $(3)
+	LEVEL=$(1) BUILD=build/$(1) $$(PNR) flow/$(1)/finish.tcl 2>&1 | tee build/$(1)/finish.log
 endef
 
-$(eval $(call layout_stages,enc_part,))
-$(eval $(call layout_stages,enc_top,$(PART)/enc_part.lef $(foreach c,$(CORNERS),$(PART)/enc_part_$(c).lib)))
+# Partition views for the top, from the routed partition, one session a corner
+PART_VIEWS := $(PART)/enc_part.lef $(foreach c,$(CORNERS),$(PART)/enc_part_$(c).lib)
+
+$(eval $(call layout_stages,enc_part,,))
+$(eval $(call layout_stages,enc_top,$(PART_VIEWS),$(PART)/final.odb))
+
+ABSTRACT_STAMP := $(call content_stamp,enc_part_abstract,$(FLOW_COMMON) flow/enc_part/abstract.tcl constraints/enc_part/func.sdc)
+
+$(PART)/enc_part_ss.lib $(PART)/enc_part.lef &: $(PART)/final.odb $(ABSTRACT_STAMP)
+	LEVEL=enc_part BUILD=$(PART) CORNER=ss ABSTRACT_STAGE=final $(PNR) flow/enc_part/abstract.tcl 2>&1 | tee $(PART)/abstract_ss.log
+
+$(PART)/enc_part_tt.lib: $(PART)/final.odb $(ABSTRACT_STAMP)
+	LEVEL=enc_part BUILD=$(PART) CORNER=tt ABSTRACT_STAGE=final $(PNR) flow/enc_part/abstract.tcl 2>&1 | tee $(PART)/abstract_tt.log
+
+$(PART)/enc_part_ff.lib: $(PART)/final.odb $(ABSTRACT_STAMP)
+	LEVEL=enc_part BUILD=$(PART) CORNER=ff ABSTRACT_STAGE=final $(PNR) flow/enc_part/abstract.tcl 2>&1 | tee $(PART)/abstract_ff.log
 
 floorplan: $(PART)/floorplan.odb $(TOP)/floorplan.odb
 pdn: $(PART)/pdn.odb $(TOP)/pdn.odb
 place: $(PART)/placed.odb $(TOP)/placed.odb
+cts: $(PART)/cts.odb $(TOP)/cts.odb
+route: $(PART)/route.odb $(TOP)/route.odb
+final: $(PART)/final.odb $(TOP)/final.odb
+views: $(PART_VIEWS)
 
-# Partition views for the top, one session a corner
-ABSTRACT_STAMP := $(call content_stamp,enc_part_abstract,$(FLOW_COMMON) flow/enc_part/abstract.tcl constraints/enc_part/func.sdc)
+# Hand-off views of every level: GDS, netlist, DEF, SPEF, SDC by mode, and
+# the partition's LEF and Liberty by corner
+HANDOFF := build/handoff
 
-$(PART)/enc_part_ss.lib $(PART)/enc_part.lef &: $(PART)/placed.odb $(ABSTRACT_STAMP)
-	LEVEL=enc_part BUILD=$(PART) CORNER=ss ABSTRACT_STAGE=placed $(PNR) flow/enc_part/abstract.tcl 2>&1 | tee $(PART)/abstract_ss.log
+handoff: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
+	for level in enc_part enc_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.def $(HANDOFF)/$$level/; \
+	  if [ -f build/$$level/final.spef ]; then cp build/$$level/final.spef $(HANDOFF)/$$level/; fi; \
+	  for mode in $(MODES); do cp constraints/$$level/$$mode.sdc $(HANDOFF)/$$level/$$level.$$mode.sdc; done; \
+	done
+	cp $(PART_VIEWS) $(HANDOFF)/enc_part/
+	ls -l $(HANDOFF)/*
 
-$(PART)/enc_part_tt.lib: $(PART)/placed.odb $(ABSTRACT_STAMP)
-	LEVEL=enc_part BUILD=$(PART) CORNER=tt ABSTRACT_STAGE=placed $(PNR) flow/enc_part/abstract.tcl 2>&1 | tee $(PART)/abstract_tt.log
-
-$(PART)/enc_part_ff.lib: $(PART)/placed.odb $(ABSTRACT_STAMP)
-	LEVEL=enc_part BUILD=$(PART) CORNER=ff ABSTRACT_STAGE=placed $(PNR) flow/enc_part/abstract.tcl 2>&1 | tee $(PART)/abstract_ff.log
-
-views: $(PART)/enc_part.lef $(foreach c,$(CORNERS),$(PART)/enc_part_$(c).lib)
+# Equivalence of the routed netlists with the RTL
+equivalence: $(PART)/final.odb $(TOP)/final.odb
+	$(EQUIVALENCE_FINAL_PART)
+	$(EQUIVALENCE_FINAL_TOP)
+	$(EQUIVALENCE_BAD_PART)
 
 # Floorplan and scan targets of the placed levels
 check-floorplan: $(PART)/placed.odb $(TOP)/placed.odb
@@ -96,10 +136,14 @@ check-floorplan: $(PART)/placed.odb $(TOP)/placed.odb
 	$(PYTHON) scripts/check_floorplan.py --level enc_part --def $(PART)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --level enc_top --def $(TOP)/placed.def
 
-# Sign-off command: function checks and early constraint checks
+# Sign-off command: function checks, mutants and early constraint checks
 bench:
 	signoff run signoff/enc_part.toml --only lock,design,bench --out build/signoff/enc_part-bench
 	signoff run signoff/enc_top.toml --only lock,design,bench --out build/signoff/enc_top-bench
+
+mutants:
+	signoff run signoff/enc_part.toml --only mutants -j 4 --out build/signoff/enc_part-mutants
+	signoff run signoff/enc_top.toml --only mutants -j 4 --out build/signoff/enc_top-mutants
 
 early: $(PART)/placed.odb $(TOP)/placed.odb
 	signoff run signoff/enc_part.toml --early $(PART)/placed.def --out build/signoff/enc_part-early
@@ -108,8 +152,27 @@ early: $(PART)/placed.odb $(TOP)/placed.odb
 # Continuous integration: the checks that every landing must pass
 ci:
 	$(MAKE) model-test
-	$(MAKE) -j2 bench place
-	$(MAKE) check-floorplan early
+	$(MAKE) -j3 bench mutants final
+	$(MAKE) check-floorplan early equivalence
+
+# Whole sign-off of every level from a clean checkout, then the project's own
+# checks on the routed layout. The partition's run must pass before the top's.
+signoff-part: $(PART)/final.odb
+	signoff run signoff/enc_part.toml -j 4 --out build/signoff/enc_part
+
+signoff-top: $(TOP)/final.odb $(PART_VIEWS) signoff-part
+	signoff run signoff/enc_top.toml -j 4 --out build/signoff/enc_top
+
+own-checks: final
+	$(MAKE) check-reset-x check-reset-x-netlist
+	$(MAKE) CHECK_STAGE=final check-slvt check-scan-shift check-skew check-flat-timing
+
+signoff: handoff
+	status=0; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
-	rm -rf build/stamps $(PART) $(TOP) build/signoff
+	rm -rf build/stamps $(PART) $(TOP) build/signoff build/handoff build/checks build/equivalence
