@@ -15,7 +15,7 @@ module enc_top_tb;
   localparam int H_LIMIT = 1024;
   localparam int ERROR_LIMIT = 30;
 
-  // Reset figures from the interface document, section Resets
+  // Reset figures from the Karaka-ENC interface, section Resets
   localparam int RST_MIN_CYCLES = 16;
   localparam int TRST_MIN_TCK = 2;
   localparam int RESET_SYNC_EDGES = 2;
@@ -234,9 +234,7 @@ module enc_top_tb;
   logic [63:0] scratch [CODEWORD_BEATS];
   logic [63:0] check_beats [CODEWORD_BEATS];
 
-  // ---------------------------------------------------------------------
   // Reporting
-  // ---------------------------------------------------------------------
 
   function automatic void note(string text);
     $display("[%0.1f ns, cycle %0d] %s", $realtime, cycle, text);
@@ -252,9 +250,7 @@ module enc_top_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------------
   // Code helpers
-  // ---------------------------------------------------------------------
 
   function automatic logic [127:0] rotate(logic [127:0] x, int k);
     return (x >> k) | (x << (128 - k));
@@ -322,9 +318,7 @@ module enc_top_tb;
     endcase
   endfunction
 
-  // ---------------------------------------------------------------------
   // Vector loading and self-check
-  // ---------------------------------------------------------------------
 
   function automatic void load_h(int code, int words);
     logic [63:0] word;
@@ -416,9 +410,7 @@ module enc_top_tb;
     note($sformatf("vectors loaded, H has %0d and %0d circulants", h_count[CODE_A], h_count[CODE_B]));
   endtask
 
-  // ---------------------------------------------------------------------
   // Frame queueing
-  // ---------------------------------------------------------------------
 
   function automatic void push_beat(int stream, logic [63:0] data, logic last, logic header = 1'b0,
                                     logic first_payload = 1'b0, logic last_payload = 1'b0,
@@ -534,9 +526,7 @@ module enc_top_tb;
     push_beat(stream, 64'(count), 1'b1);
   endfunction
 
-  // ---------------------------------------------------------------------
   // Stream, channel and read-return drivers
-  // ---------------------------------------------------------------------
 
   always @(posedge clk) begin
     for (int k = 0; k < stream_count; k++) begin
@@ -589,9 +579,7 @@ module enc_top_tb;
     endcase
   end
 
-  // ---------------------------------------------------------------------
   // Port checks and output monitor
-  // ---------------------------------------------------------------------
 
   function automatic bit payload_matches(int n, int ticket);
     for (int i = 0; i < PAYLOAD_BEATS; i++)
@@ -744,9 +732,7 @@ module enc_top_tb;
     rr_history[0] = {rr_in_valid, rr_in_data};
   end
 
-  // ---------------------------------------------------------------------
   // Clocks
-  // ---------------------------------------------------------------------
 
   initial begin
     period_ns = 0.68;
@@ -760,9 +746,7 @@ module enc_top_tb;
     forever #(TCK_HALF_NS) tck = ~tck;
   end
 
-  // ---------------------------------------------------------------------
   // Resets
-  // ---------------------------------------------------------------------
 
   // Keep the rest of each stream's current frame, as a host that is not
   // reset would send it, and drop every later frame.
@@ -822,9 +806,7 @@ module enc_top_tb;
     release_trst();
   endtask
 
-  // ---------------------------------------------------------------------
   // TAP host
-  // ---------------------------------------------------------------------
 
   // One engine process shifts every TAP operation, so that the cycle code
   // is built once. Callers post a request and wait for it to clear.
@@ -1028,9 +1010,7 @@ module enc_top_tb;
       fail($sformatf("%s: configuration-valid bits %b, expected %b", label, status[35:28], config_valid));
   endfunction
 
-  // ---------------------------------------------------------------------
   // Waiting
-  // ---------------------------------------------------------------------
 
   function automatic int mandatory_outstanding();
     int total;
@@ -1091,9 +1071,7 @@ module enc_top_tb;
       queue_config(k, code);
   endtask
 
-  // ---------------------------------------------------------------------
   // Runs
-  // ---------------------------------------------------------------------
 
   task automatic run_virus_workload();
     int rounds;
@@ -1441,8 +1419,9 @@ module enc_top_tb;
     request_march();
     wait (reset_process_done);
 
-    // A March that should not run would still be running here
-    wait_cycles(600);
+    // A March that should not run would still be running at the capture,
+    // which comes about 800 cycles later
+    wait_cycles(100);
     read_status(status, 12);
     // An allowed March that is not required is cut short by the next case
     if (status[0]) begin
@@ -1713,9 +1692,7 @@ module enc_top_tb;
     wait_drain("random", 40000);
   endtask
 
-  // ---------------------------------------------------------------------
   // Main
-  // ---------------------------------------------------------------------
 
   initial begin
     // Reset every bench variable before time moves
