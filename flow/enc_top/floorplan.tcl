@@ -18,6 +18,13 @@ puts "floorplan: netlist [build_file 1_synth.v], partition views $part_lef"
 set part_master [[ord::get_db] findMaster enc_part]
 set part_width [ord::dbu_to_microns [$part_master getWidth]]
 set part_height [ord::dbu_to_microns [$part_master getHeight]]
+
+# Widen each channel to the last track step within the limit
+# The partitions' signal pins lie on their own M3 and M5 tracks, so each
+# partition must stand a whole number of sites (0.432 um) from the next, or
+# the router finds no way into them.
+set track_step 0.432
+set channel [expr {floor(($part_width + $channel_limit) / $track_step + 1e-6) * $track_step - $part_width}]
 set die_width [expr {2 * $edge_column + 4 * $part_width + 3 * $channel}]
 set die_height [expr {2 * $strip + 2 * $part_height + $spine}]
 puts [format "floorplan: partition %.3f x %.3f um, die %.3f x %.3f um (%.2f:1)" \
@@ -32,11 +39,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 apply_routing_layers
 
 # Put the partitions' pins on the top's tracks
-# Their signal pins lie on the partition's own M3 and M5 tracks, so each
-# partition must stand a whole number of both pitches and of the site
-# (0.432 um) from the die's origin, or the router finds no way into them.
-# The row moves east by the remainder and the die keeps its size.
-set track_step 0.432
+# The first partition also stands a whole number of sites from the die's
+# origin. The row moves east by the remainder and the die keeps its size.
 set part_step [expr {$part_width + $channel}]
 if {abs($part_step / $track_step - round($part_step / $track_step)) > 1e-6} {
   error "partition step $part_step um is off the $track_step um track grid"

@@ -24,7 +24,7 @@ if {[info exists ::env(SDC)]} {
 # about 900 horizontal bus wires on M2, M4 and M6 at under half of their
 # tracks. The strips hold the output steering and stay under 12 um.
 set edge_column 24.03
-set channel 11.988
+set channel_limit 12.0
 set spine 40.5
 set strip 10.8
 set core_margin 1.08
