@@ -1177,12 +1177,21 @@ module enc_top_tb;
       void'(queue_vector_codeword(k, 1'b0, SOURCE_B_CW, k + 2));
     end
 
-    // Streams 2 and 3: column 0 rewritten just before a codeword
+    // Streams 2 and 3: column 0 rewritten just before a codeword, then a
+    // shift frame whose commit comes only after a codeword, which is dropped
     for (int k = 2; k < 4; k++) begin
       void'(queue_vector_codeword(k, 1'b0, SOURCE_A_CW, k));
       queue_frames(k, SOURCE_A_COLUMN0_BAD);
       queue_frames(k, SOURCE_A_COLUMN0);
       void'(queue_vector_codeword(k, 1'b1, SOURCE_A_CW, k + 4));
+      push_beat(k, code_a_config[1154], 1'b0, 1'b1);
+      for (int i = 0; i < 16; i++)
+        push_beat(k, code_a_config[1155 + i], i == 15);
+      tables_valid[k] = 0;
+      void'(queue_vector_codeword(k, 1'b0, SOURCE_A_CW, k + 8));
+      queue_commit(k, 16);
+      tables_valid[k] = 1;
+      void'(queue_vector_codeword(k, 1'b1, SOURCE_A_CW, k + 10));
     end
 
     // Streams 4 and 5: gap frame lost, commit with the intended count
@@ -1204,7 +1213,7 @@ module enc_top_tb;
     end
     wait_drain("config phase 1", 30000);
     read_status(status);
-    check_status("after the lost gap frame", status, 8'h30, 8'h30, 8'hCF);
+    check_status("after the lost gap frame", status, 8'h30, 8'h3C, 8'hCF);
 
     // Reload streams 4 and 5 properly
     for (int k = 4; k < 6; k++) begin
@@ -1213,7 +1222,7 @@ module enc_top_tb;
     end
     wait_drain("config phase 2", 20000);
     read_status(status);
-    check_status("after the reload", status, 8'h30, 8'h30, 8'hFF);
+    check_status("after the reload", status, 8'h30, 8'h3C, 8'hFF);
   endtask
 
   // Queue malformed frame number 0 to 15. Only number 9 leaves the
