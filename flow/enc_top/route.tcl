@@ -19,7 +19,7 @@ apply_routing_layers
 count_cells cts
 
 # Route globally; overflow stops the stage
-global_route -congestion_report_file [build_file route_congestion.rpt]
+global_route -verbose -congestion_report_file [build_file route_congestion.rpt]
 estimate_parasitics -global_routing
 report_corner_slacks global_route
 
@@ -50,9 +50,13 @@ report_corner_slacks first_route
 report_top_clock first_route
 
 # Repair setup and hold on extracted wires and route the changes
+# Hold is repaired to zero here, and setup once more after it, because the
+# hold buffers on rr_in_valid's stem cost every west read-return register
+# setup. Sign-off read hold at FF 13 ps better than this extraction.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental
 count_cells route

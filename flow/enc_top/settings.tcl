@@ -50,6 +50,9 @@ set top_power 0.072
 # Placement
 set place_density 0.6
 
+# Longest way from a scan_en buffer to an SE pin, in um
+set scan_enable_reach 60.0
+
 # Clock tree
 set clock_max_skew 30
 set clock_max_slew 45
@@ -60,3 +63,4 @@ set hold_margin 10
 
 # Routing
 set route_load_limit 8
+set route_hold_margin 0
