@@ -3,6 +3,7 @@
 module enc_output_steering (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        check_rst_n,
 
   input  logic        out_valid,
   output logic        out_ready,
@@ -48,8 +49,10 @@ module enc_output_steering (
   end
 
   // Check the prediction against the live tag
+  // The check also waits for the block's rst_n port, because from a random
+  // start the local reset flops can read released before reset has acted.
   always_ff @(posedge clk) begin
-    if (local_rst_n && head_known && out_valid) begin
+    if (check_rst_n && local_rst_n && head_known && out_valid) begin
       assert (out_channel == head_channel);
     end
   end

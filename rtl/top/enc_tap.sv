@@ -75,16 +75,26 @@ module enc_tap (
     end
   end
 
-  // Capture, shift and update the instruction
+  // Capture and shift the instruction
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction_shift <= 4'b0001;
+    end else begin
+      case (state)
+        CAPTURE_IR: instruction_shift <= 4'b0001;
+        SHIFT_IR: instruction_shift <= {tdi, instruction_shift[3:1]};
+        default: ;
+      endcase
+    end
+  end
+
+  // Update the instruction on the falling edge, as IEEE 1149.1 requires
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction <= IDCODE;
     end else begin
       case (state)
         TEST_LOGIC_RESET: instruction <= IDCODE;
-        CAPTURE_IR: instruction_shift <= 4'b0001;
-        SHIFT_IR: instruction_shift <= {tdi, instruction_shift[3:1]};
         UPDATE_IR: instruction <= instruction_shift;
         default: ;
       endcase
@@ -112,8 +122,9 @@ module enc_tap (
     end
   end
 
-  // Write BIST_CONTROL, then withdraw the request once the clk side has served it
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Write BIST_CONTROL on the falling edge in Update-DR, then withdraw the
+  // request once the clk side has served it
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_request <= 1'b0;
       gap_stress <= 1'b0;

@@ -333,6 +333,7 @@ module enc_top (
     enc_output_steering u_steering (
       .clk         (clk),
       .rst_n       (rst_region_n[p]),
+      .check_rst_n (rst_n),
       .out_valid   (out_valid[p]),
       .out_ready   (out_ready[p]),
       .out_data    (out_data[p]),
