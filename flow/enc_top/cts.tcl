@@ -16,65 +16,14 @@ set_dont_use $dont_use_cells
 apply_routing_layers
 count_cells placed
 
-# Nets of the scan_en buffer tree below a net
-proc scan_enable_nets {net} {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-      lappend nets {*}[scan_enable_nets [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $nets
-}
-
-# Move far SE pins onto the nearest scan_en branch
-# Setup repair rebuffers scan_en without regard to place, and mode func
-# holds it by case analysis, so the estimate gives its wires no load and no
-# repair sees a pin 230 um from its driver (460 ps of slew once routed).
-# The tree holds buffers only, so every branch carries the same value.
-set branches {}
-foreach net [scan_enable_nets [[block] findNet scan_en]] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] - x y
-      lappend branches [list $net $x $y]
-    }
-  }
-}
-set moved 0
-foreach branch $branches {
-  lassign $branch net driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "SE"} {
-      continue
-    }
-    lassign [$iterm getAvgXY] - x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance <= [ord::microns_to_dbu $scan_enable_reach]} {
-      continue
-    }
-    set nearest $net
-    foreach other $branches {
-      lassign $other other_net other_x other_y
-      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-      if {$other_distance < $distance} {
-        set nearest $other_net
-        set distance $other_distance
-      }
-    }
-    if {$nearest ne $net} {
-      $iterm disconnect
-      $iterm connect $nearest
-      incr moved
-    }
-  }
-}
-puts "scan_en: $moved SE pins moved to a nearer branch of [llength $branches]"
-
-# Mend slew and load where setup repair left them at placement
-# Done before the tree, so that the clock nets are still ideal.
-repair_design -case_ports
+# Mend slew and load with scan_en's case analysis lifted
+# Mode func holds scan_en at 0, so the estimate gives the wires of its tree
+# no load and repair never sees a branch that spans 280 um (460 to 540 ps
+# of slew once routed). Done before the tree, so that the clock nets are
+# still ideal.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_sdc $sdc_file
 
 # Build the trees of clk and tck
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew

@@ -50,9 +50,6 @@ set top_power 0.072
 # Placement
 set place_density 0.6
 
-# Longest way from a scan_en buffer to an SE pin, in um
-set scan_enable_reach 60.0
-
 # Clock tree
 set clock_max_skew 30
 set clock_max_slew 45
