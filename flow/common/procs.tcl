@@ -145,3 +145,45 @@ proc report_clock_spread {stage} {
     }
   }
 }
+
+# Keep the buffer on each signal port, so that later repairs hang their
+# cells behind it rather than take its place
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "port buffers kept: $kept"
+}
+
+# Count the signal ports that meet a cell other than a buffer
+proc report_unbuffered_ports {} {
+  set bare {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare [$bterm getName]
+        break
+      }
+    }
+  }
+  puts "ports without a buffer: [llength $bare] [lrange $bare 0 9]"
+  return $bare
+}

@@ -25,6 +25,7 @@ global_connect
 
 # Buffer the ports
 buffer_ports -inputs -outputs
+keep_port_buffers
 
 # Repair slew, capacitance and fanout, then setup
 estimate_parasitics -placement
@@ -39,6 +40,7 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 count_cells placed
+report_unbuffered_ports
 
 # Report at SS in func mode
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1

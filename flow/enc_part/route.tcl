@@ -45,6 +45,7 @@ set_thread_count 4
 
 # Check the routed design
 check_antennas -report_file [build_file antenna_route.rpt]
+report_unbuffered_ports
 save_stage route
 
 # Time on extracted wires
