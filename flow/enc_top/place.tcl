@@ -25,6 +25,11 @@ report_worst_slack -max
 stitch_scan_chains 8 scan_in scan_out BUFx2_ASAP7_75t_R 5.0 8
 global_connect
 
+# Buffer every port that switches
+# Sign-off wants a cell of its own at each port. Ports held by case
+# analysis and the clock ports are left out.
+buffer_ports
+
 # Buffer long wires and fix slew and load
 repair_design
 detailed_placement

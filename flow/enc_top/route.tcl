@@ -13,6 +13,14 @@ read_db [build_file cts.odb]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# Keep hold on the scan inputs
+# The func constraints leave the chain hops to mode shift, which runs on
+# the same tree with the same hold uncertainty, so the flow repairs their
+# hold here with only the setup check taken off.
+set scan_inputs [concat [get_pins -hierarchical */SI] [get_pins u_part*/scan_in*]]
+unset_path_exceptions -to $scan_inputs
+set_false_path -setup -to $scan_inputs
 source flow/common/rc.tcl
 set_dont_use $dont_use_cells
 apply_routing_layers
