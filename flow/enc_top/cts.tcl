@@ -12,7 +12,13 @@ read_liberty -corner ff $part_views/enc_part_ff.lib
 read_db [build_file placed.odb]
 read_sdc $sdc_file
 source flow/common/rc.tcl
-set_dont_use $dont_use_cells
+
+# Let the repairs size scan flops
+# The shared list bars SDF* so that repair makes no scan flop out of logic.
+# Here every flop already is one, and a decoder flop of size x1 that drives
+# a partition's cfg_valid missed setup by 37 ps for want of a larger size.
+set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
+
 apply_routing_layers
 count_cells placed
 
