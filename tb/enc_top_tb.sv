@@ -160,6 +160,10 @@ module enc_top_tb;
   int input_stall_percent [STREAMS];
   int output_stall_percent [CHANNELS];
   int accepted_beats [STREAMS];
+  int hold_after_beats [CHANNELS];
+  bit channel_held [CHANNELS];
+  int channel_beats [CHANNELS];
+  int channel_codewords [CHANNELS];
 
   // Expected codewords, by ticket
   logic [63:0] expected_beats [POOL_SIZE][CODEWORD_BEATS];
@@ -562,8 +566,16 @@ module enc_top_tb;
       end
     end
 
-    for (int n = 0; n < channel_count; n++)
-      ch_ready[n] <= ($urandom_range(99) >= output_stall_percent[n]);
+    // Hold a channel once its codeword has given the armed number of beats
+    for (int n = 0; n < channel_count; n++) begin
+      if (ch_valid[n] && ch_ready[n])
+        channel_beats[n] = ch_last[n] ? 0 : channel_beats[n] + 1;
+      if (hold_after_beats[n] >= 0 && channel_beats[n] == hold_after_beats[n]) begin
+        channel_held[n] = 1;
+        hold_after_beats[n] = -1;
+      end
+      ch_ready[n] <= !channel_held[n] && ($urandom_range(99) >= output_stall_percent[n]);
+    end
 
     case (rr_mode)
       1: begin
@@ -707,8 +719,10 @@ module enc_top_tb;
         received_beats[n][received_count[n]] = ch_data[n];
         received_count[n]++;
         if (received_count[n] == CODEWORD_BEATS || ch_last[n]) begin
-          if (received_count[n] == CODEWORD_BEATS)
+          if (received_count[n] == CODEWORD_BEATS) begin
             check_codeword(n);
+            channel_codewords[n]++;
+          end
           else
             fail($sformatf("channel %0d codeword ended after %0d beats", n, received_count[n]));
           received_count[n] = 0;
@@ -1127,6 +1141,7 @@ module enc_top_tb;
 
   task automatic run_channels();
     logic pattern [6];
+    int expected_during_hold [CHANNELS];
     rr_mode = 1;
     for (int k = 0; k < stream_count; k++)
       input_stall_percent[k] = 25;
@@ -1158,6 +1173,40 @@ module enc_top_tb;
     for (int n = 0; n < channel_count; n++)
       output_stall_percent[n] = 20 + $urandom_range(20);
     wait_drain("channels", 40000);
+
+    // Hold channel A on the last two beats of a codeword, which then fit in
+    // its edge slice, while a codeword for B and another for A follow. The
+    // codeword for B addresses a ready channel, so it must leave during the
+    // hold, and the second one for A must wait.
+    for (int k = 0; k < stream_count; k++)
+      input_stall_percent[k] = 0;
+    for (int n = 0; n < channel_count; n++)
+      output_stall_percent[n] = 0;
+    for (int k = 0; k < stream_count; k++) begin
+      logic a;
+      a = 1'((k + seed) % 2);
+      void'(queue_vector_codeword(k, a, SOURCE_A_CW, (seed + k) % 16));
+      void'(queue_vector_codeword(k, !a, SOURCE_A_CW, (seed + k + 5) % 16));
+      void'(queue_vector_codeword(k, a, SOURCE_A_CW, (seed + k + 10) % 16));
+      hold_after_beats[2 * k + int'(a)] = CODEWORD_BEATS - 2;
+      expected_during_hold[2 * k + int'(!a)] = channel_codewords[2 * k + int'(!a)] + 1;
+      expected_during_hold[2 * k + int'(a)] = channel_codewords[2 * k + int'(a)];
+    end
+    note("channel A held on the last two beats of a codeword, B and then A queued");
+
+    // Release only after the second codeword for A has waited 300 cycles
+    wait_cycles(1200);
+    for (int n = 0; n < channel_count; n++) begin
+      if (hold_after_beats[n] >= 0)
+        fail($sformatf("channel %0d never reached its hold point", n));
+      if (channel_codewords[n] != expected_during_hold[n])
+        fail($sformatf("channel %0d completed %0d codewords during the hold, expected %0d", n,
+                       channel_codewords[n], expected_during_hold[n]));
+      hold_after_beats[n] = -1;
+      channel_held[n] = 0;
+    end
+    note("channel A released");
+    wait_drain("head of line", 20000);
   endtask
 
   task automatic run_config();
@@ -1729,6 +1778,12 @@ module enc_top_tb;
       tables_valid[k] = 0;
       tables_code[k] = CODE_A;
       pending_at_release[k] = 0;
+    end
+    for (int n = 0; n < channel_count; n++) begin
+      hold_after_beats[n] = -1;
+      channel_held[n] = 0;
+      channel_beats[n] = 0;
+      channel_codewords[n] = 0;
     end
     for (int n = 0; n < channel_count; n++) begin
       output_stall_percent[n] = 0;
