@@ -1272,6 +1272,30 @@ module enc_top_tb;
     wait_drain("config phase 2", 20000);
     read_status(status);
     check_status("after the reload", status, 8'h30, 8'h3C, 8'hFF);
+
+    // Send each shift row straight behind a codeword with t, b0, b1 and e
+    // changed, then put the row back and commit. The changed beat waits
+    // while the codeword is in its parity phase, and the codeword must still
+    // leave with the old shifts.
+    for (int row = 0; row < 16; row++)
+      for (int k = 0; k < stream_count; k++) begin
+        int code;
+        int address;
+        logic [63:0] word;
+        code = tables_code[k];
+        address = (row + k) % 16;
+        word = (code == CODE_A) ? code_a_config[1155 + address] : code_b_config[1155 + address];
+        void'(queue_vector_codeword(k, 1'(row), code == CODE_A ? SOURCE_A_CW : SOURCE_B_CW,
+                                    (row + k) % (code == CODE_A ? 16 : 4)));
+        push_beat(k, make_header(KIND_CONFIG, 1'b0, TARGET_SHIFT, 10'(address), 12'd1), 1'b0, 1'b1);
+        push_beat(k, word ^ 64'h1_8001_8001, 1'b1);
+        push_beat(k, make_header(KIND_CONFIG, 1'b0, TARGET_SHIFT, 10'(address), 12'd1), 1'b0, 1'b1);
+        push_beat(k, word, 1'b1);
+        queue_commit(k, 2);
+      end
+    wait_drain("config phase 3", 30000);
+    read_status(status);
+    check_status("after the shift rewrites", status, 8'h30, 8'h3C, 8'hFF);
   endtask
 
   // Queue malformed frame number 0 to 15. Only number 9 leaves the
