@@ -21,10 +21,12 @@ set_propagated_clock [all_clocks]
 set scan_inputs [concat [get_pins -hierarchical */SI] [get_pins u_part*/scan_in*]]
 unset_path_exceptions -to $scan_inputs
 set_false_path -setup -to $scan_inputs
+
 source flow/common/rc.tcl
 
 # Let the repairs size scan flops, as in the tree stage
 set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
+
 apply_routing_layers
 count_cells cts
 
