@@ -557,12 +557,9 @@ the port registers' arrival at both SS and FF.
 Floorplan
 =========
 
-.. note::
-
-   The sizes in this section come from the estimated cell counts. They are
-   re-derived from the synthesized cell counts of each level once the first
-   synthesis is available, and the floorplan scripts take the core size from
-   the synthesized area.
+The plan's sizes below come from the estimated cell counts. The floorplan
+scripts take the core size from the synthesized area, and the sizes that
+they give at RTL freeze are listed under Outline at RTL freeze.
 
 Partition
 ---------
@@ -638,6 +635,33 @@ channel slices.
 
 The top routes on M1 to M7. M7 is vertical, so the top's horizontal buses stay
 in the spine and the strips. M8 and M9 carry power only.
+
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at commit e737273. From then on an RTL change needs a
+reason from a report, a review or a failing test. The synthesized partition
+has 44,594 cells (6,296 um2, 8,588 flops) against the plan's 38,000, so the
+partition and the die come out larger than the plan's estimate.
+
+====================================  =====================================
+Item                                  Size
+====================================  =====================================
+partition core, at 62% of cells       219.35 x 109.89 um
+(scan flops counted) and SRAMs
+partition outline                     222.05 x 112.59 um (25,000 um2), 1.97:1
+channels between partitions           11.66 um, the widest step on the
+                                      0.432 um site grid within 12 um
+spine                                 40.5 um
+north and south strips                10.8 um
+west and east edge columns            24.0 um
+die                                   971.24 x 287.28 um (279,019 um2), 3.38:1
+====================================  =====================================
+
+The channel is the widest whole number of sites within 12 um, because the
+partitions' pins must stay on the top's tracks. The die grows from the
+plan's 950 x 278 um because the partition is 3% wider and 5% taller than
+the plan's 215 x 107 um.
 
 Power
 =====
