@@ -43,6 +43,12 @@ puts "detailed route: load $load, $threads threads"
 detailed_route -output_drc [build_file route_drc.rpt] -verbose 1
 set_thread_count 4
 
+# Count the violations left
+set report [open [build_file route_drc.rpt]]
+set violations [regexp -all -line -nocase {^\s*violation type} [read $report]]
+close $report
+puts "router violations: $violations"
+
 # Check the routed design
 check_antennas -report_file [build_file antenna_route.rpt]
 report_unbuffered_ports
