@@ -722,8 +722,7 @@ module enc_top_tb;
           if (received_count[n] == CODEWORD_BEATS) begin
             check_codeword(n);
             channel_codewords[n]++;
-          end
-          else
+          end else
             fail($sformatf("channel %0d codeword ended after %0d beats", n, received_count[n]));
           received_count[n] = 0;
           parity_seen[n] = 0;
@@ -1180,8 +1179,10 @@ module enc_top_tb;
     // hold, and the second one for A must wait.
     for (int k = 0; k < stream_count; k++)
       input_stall_percent[k] = 0;
-    for (int n = 0; n < channel_count; n++)
+    for (int n = 0; n < channel_count; n++) begin
       output_stall_percent[n] = 0;
+      channel_beats[n] = 0;
+    end
     for (int k = 0; k < stream_count; k++) begin
       logic a;
       a = 1'((k + seed) % 2);
