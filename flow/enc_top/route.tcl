@@ -64,7 +64,8 @@ report_top_clock first_route
 # Repair setup and hold on extracted wires and route the changes
 # Hold is repaired to zero here, and setup once more after it, because the
 # hold buffers on rr_in_valid's stem cost every west read-return register
-# setup. Sign-off read hold at FF 13 ps better than this extraction.
+# setup. Note that sign-off read the port hold at FF up to 9 ps worse than
+# this session, which times both corners against one reference pin.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
