@@ -132,6 +132,23 @@ was, 3.08 mV on VDD and 3.51 mV on VSS. The drop therefore lies in the M6
 between the feed points and the macro, which this level cannot widen
 without moving the top's feed points. That grid was dropped again.
 
+Last layout
+-----------
+
+The last layout, with the port buffers kept, passed every timing and
+layout check but ir. At sign-off it has 22.9 ps of setup slack at SS,
+9.2 ps of hold slack at FF, 23.3 ps of clock skew, 265.8 ps of clock
+latency at SS and 32.8 ps of clock slew at TT::
+
+    PASS  electrical   19 of 19 items passed, 668 s
+    FAIL  ir           0 of 2 items passed, 1365 s
+            fail drop/VDD: 0.42771 % (at most 0.4), 2.99 mV at u_column_table.u_sram (123.438, 12.192)
+            fail drop/VSS: 0.49543 % (at most 0.4), 3.47 mV at u_column_table.u_sram (123.438, 11.808)
+    SIGNOFF FAIL enc_part (not signed off): 13 passed; failed: ir
+
+The scan shift check passes on its routed netlist, with all eight chains
+of 1,063 or 1,064 flops.
+
 Runtime
 -------
 
@@ -146,4 +163,5 @@ Not checked
 The SRAMs have typical views only, so paths through them and the IR
 figures at their pins are estimates. The kit has no GDS for the SRAMs,
 which stay black boxes in the merged GDS. The last layout, with the port
-buffers kept, has been run through the timing and layout checks only.
+buffers kept, has been run through the timing and layout checks only, so
+its function, logic, DRC and LVS checks stand on the run before it.
