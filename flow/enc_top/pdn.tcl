@@ -123,7 +123,7 @@ for {set column 0} {$column < $columns} {incr column} {
 
 # Write the sources for sign-off and for the drop estimate
 set toml [open [build_file bumps.toml] w]
-puts $toml "# Bumps of enc_top: $bump_count(VDD) VDD and $bump_count(VSS) VSS, $bump_pitch um pitch"
+puts $toml "# Bumps of enc_top: $bump_count(VDD) VDD and $bump_count(VSS) VSS, $bump_pitch um pitch, written by flow/enc_top/pdn.tcl"
 puts $toml "\[power\]"
 foreach net {VDD VSS} {
   set entries {}
