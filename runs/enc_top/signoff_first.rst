@@ -1,0 +1,81 @@
+Top first whole sign-off run
+============================
+
+The routed top of the clock tree and routing record (setup +7.0 ps at SS
+and hold +0.1 ps at FF in the routing stage) went through
+``signoff run signoff/enc_top.toml --out build/signoff/enc_top-full -j 4``.
+The run was stopped by the machine's out-of-memory killer after 46 minutes
+(21 GB resident, with two other sign-off runs beside it), while the layout
+rule check was running, so it gave no verdict. The checks that had ended
+are listed below.
+
+Results
+-------
+
+===========  ========  ==============================================
+Check        Result    Figure or first failing item
+===========  ========  ==============================================
+lock         pass      2 of 2
+rebuilt      fail      the committed bump list differed from the
+                       rebuilt one (since refreshed)
+size         pass      2 of 2
+design       pass      14 of 14
+structure    pass      6 of 6
+equiv        pass      6 of 6, with scan_en at 0
+placement    pass      4 of 4
+bench        pass      16 of 16
+crossings    fail      8 unlisted crossings, scan_in[7:0] to u_part3
+rtl          fail      6 TAP registers on another clock edge, 18
+                       registers undecided
+coverage     pass      3 of 3
+gatesim      pass      24 of 24
+grid         pass      7 of 7
+===========  ========  ==============================================
+
+Lines from the report::
+
+    FAIL  crossings    5 of 7 items passed, 897 s
+            fail unlisted/func: 8 crossings with no [[crossing]] entry:
+            scan_in[7] (asynchronous) to u_part3.scan_in[7] (clk).
+    FAIL  rtl          4 of 6 items passed, 924 s
+            fail clocks: 6 of 9309 registers' clocks and edges differ from
+            the RTL: u_tap.bist_request, u_tap.gap_stress, u_tap.instruction[0]
+
+The timing sessions that had written their reports give the following
+worst slack, against the routing stage's own figures.
+
+==========================  =============  ===========================
+Mode, corner and check      Sign-off       Routing stage
+==========================  =============  ===========================
+func SS setup               -13.6 ps       +7.0 ps
+func SS hold                +37.6 ps       +26.5 ps
+func FF hold                -8.6 ps        +0.1 ps
+func TT setup, hold         +113.3, +11.4  not timed
+shift SS setup, hold        +497.0, +25.6  hold only, with func
+==========================  =============  ===========================
+
+Causes
+------
+
+The setup misses end at partition inputs (``u_part1/cfg_data[47]``), where
+the partition's view asks about 217 ps of setup for a 109 ps input slew,
+behind a BUFx2 that drives 16.6 fF of wire. The hold misses start at the
+ingest ports of stream 5. The routing stage times SS and FF in one
+session, where the port budgets count from one reference pin for both
+corners, while sign-off takes a pin at each corner's own mean. The stage
+therefore needs about 10 ps more hold margin on port paths at FF, and
+about 20 ps more setup margin into the partitions.
+
+The rtl misses come from the netlist. The layout was built from a
+synthesis that predates the RTL change that moved the TAP's instruction and
+BIST control registers to the falling edge of tck. A layout of a new
+synthesis of the present RTL routes with setup +8.3 ps at SS, hold
++5.6 ps at FF, 0 router violations and no overflow, and has not been
+through sign-off yet.
+
+Not checked
+-----------
+
+Timing of mode bist and of shift at TT and FF, electrical, clocks, routing,
+drc, lvs, power, ir and mutants did not run to the end. The figures above
+are from the reports that the sessions wrote before the run stopped.
