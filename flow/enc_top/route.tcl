@@ -40,7 +40,7 @@ report_corner_slacks global_route
 # west half of the tree up to 60 ps later than extraction does, and hold
 # repair on it pads port paths that the routed tree does not need.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [build_file route_congestion_incremental.rpt]
 estimate_parasitics -global_routing
@@ -62,14 +62,12 @@ report_corner_slacks first_route
 report_top_clock first_route
 
 # Repair setup and hold on extracted wires and route the changes
-# Hold is repaired to zero here, and setup once more after it, because the
-# hold buffers on rr_in_valid's stem cost every west read-return register
-# setup. Note that sign-off read the port hold at FF up to 9 ps worse than
-# this session, which times both corners against one reference pin.
+# Setup is repaired once more after hold, because the hold buffers on
+# rr_in_valid's stem cost every west read-return register setup.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental
 count_cells route

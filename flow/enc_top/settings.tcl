@@ -59,5 +59,9 @@ set setup_margin 10
 set hold_margin 10
 
 # Routing
+# Sign-off read setup into the partitions 20 ps and hold at the ports at FF
+# 9 ps worse than this flow, which times SS and FF in one session against
+# one reference pin, so the repairs on routed wires keep these margins.
 set route_load_limit 8
-set route_hold_margin 0
+set route_setup_margin 25
+set route_hold_margin 10
