@@ -62,16 +62,22 @@ the partition's view asks about 217 ps of setup for a 109 ps input slew,
 behind a BUFx2 that drives 16.6 fF of wire. The hold misses start at the
 ingest ports of stream 5. The routing stage times SS and FF in one
 session, where the port budgets count from one reference pin for both
-corners, while sign-off takes a pin at each corner's own mean. The stage
-therefore needs about 10 ps more hold margin on port paths at FF, and
-about 20 ps more setup margin into the partitions.
+corners, while sign-off takes a pin at each corner's own mean. The
+repairs on routed wires now keep 25 ps of setup and 10 ps of hold.
 
 The rtl misses come from the netlist. The layout was built from a
 synthesis that predates the RTL change that moved the TAP's instruction and
 BIST control registers to the falling edge of tck. A layout of a new
-synthesis of the present RTL routes with setup +8.3 ps at SS, hold
-+5.6 ps at FF, 0 router violations and no overflow, and has not been
-through sign-off yet.
+synthesis of the present RTL, with the new margins, routes with no
+overflow and 0 router violations. It has not been through sign-off yet.
+
+===========================  ================  ================
+Routing stage, new netlist   Margins 10 and 0  Margins 25 and 10
+===========================  ================  ================
+Setup WNS at SS              +8.3 ps           +12.5 ps
+Hold WNS at SS               +20.2 ps          +22.0 ps
+Hold WNS at FF               +5.6 ps           +10.1 ps
+===========================  ================  ================
 
 Not checked
 -----------
