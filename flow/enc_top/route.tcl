@@ -57,7 +57,7 @@ proc route_in_detail {report} {
   set_thread_count 4
 }
 route_in_detail route_first_drc.rpt
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_parasitics -exact -for_timing -ext_model_file $rcx_rules
 report_corner_slacks first_route
 report_top_clock first_route
 
@@ -75,7 +75,10 @@ route_in_detail route_drc.rpt
 save_stage route
 
 # Time on extracted wires
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+# Price every net exactly. Without -exact the extraction after the repairs
+# priced a sample in 0.5 s and read setup +7.0 ps where a fresh session
+# and sign-off read -18.2 and -13.6 ps.
+extract_parasitics -exact -for_timing -ext_model_file $rcx_rules
 report_corner_slacks route
 report_top_clock route
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
