@@ -59,9 +59,10 @@ set setup_margin 10
 set hold_margin 10
 
 # Routing
-# Sign-off read setup into the partitions 20 ps and hold at the ports at FF
-# 9 ps worse than this flow, which times SS and FF in one session against
-# one reference pin, so the repairs on routed wires keep these margins.
+# Sign-off read hold at the ports at FF up to 9 ps worse than this flow,
+# which times SS and FF in one session against one reference pin, and
+# setup into the partitions' cfg inputs 5 ps worse than a fresh extraction.
+# The repairs on routed wires keep these margins.
 set route_load_limit 8
 set route_setup_margin 25
 set route_hold_margin 10
