@@ -51,7 +51,11 @@ First detailed route        +2.0 ps         0         +14.9 ps   -0.3 ps
 Routed, repaired            +7.0 ps         0         +26.5 ps   +0.1 ps
 ==========================  ==============  ========  =========  =========
 
-Hold includes the scan inputs from the clock tree stage on. Global routing
+Hold includes the scan inputs from the clock tree stage on. The last row
+comes from an extraction that priced only part of the nets. A fresh
+extraction of the same database reads setup -18.2 ps at SS, at the
+partitions' cfg_data inputs, and the first whole sign-off read -13.6 ps.
+The stage now extracts every net exactly. Global routing
 ends with no overflow (7.4% of the tracks used, M4 20.3% and M6 20.6% the
 fullest), and detailed routing ends with 0 violations: 860,980 um of wire
 and 504,451 vias, signal nets on M2 to M7 only. The stages take 3, 1, 38,

@@ -47,7 +47,7 @@ worst slack, against the routing stage's own figures.
 ==========================  =============  ===========================
 Mode, corner and check      Sign-off       Routing stage
 ==========================  =============  ===========================
-func SS setup               -13.6 ps       +7.0 ps
+func SS setup               -13.6 ps       +7.0 ps (-18.2 ps fresh)
 func SS hold                +37.6 ps       +26.5 ps
 func FF hold                -8.6 ps        +0.1 ps
 func TT setup, hold         +113.3, +11.4  not timed
@@ -59,7 +59,9 @@ Causes
 
 The setup misses end at partition inputs (``u_part1/cfg_data[47]``), where
 the partition's view asks about 217 ps of setup for a 109 ps input slew,
-behind a BUFx2 that drives 16.6 fF of wire. The hold misses start at the
+behind a BUFx2 that drives 16.6 fF of wire. The routing stage missed them
+because its last extraction priced only part of the nets. A fresh session
+on the same database reads -18.2 ps. The hold misses start at the
 ingest ports of stream 5. The routing stage times SS and FF in one
 session, where the port budgets count from one reference pin for both
 corners, while sign-off takes a pin at each corner's own mean. The
@@ -74,7 +76,7 @@ overflow and 0 router violations. It has not been through sign-off yet.
 ===========================  ================  ================
 Routing stage, new netlist   Margins 10 and 0  Margins 25 and 10
 ===========================  ================  ================
-Setup WNS at SS              +8.3 ps           +12.5 ps
+Setup WNS at SS              -46.8 ps (fresh)  +12.5 ps
 Hold WNS at SS               +20.2 ps          +22.0 ps
 Hold WNS at FF               +5.6 ps           +10.1 ps
 ===========================  ================  ================
