@@ -17,9 +17,10 @@ set pin_horizontal_layers(enc_top) {M4 M6}
 
 # Supply straps that join the levels. The partition's M6 straps are its
 # supply pins, and the top's M7 straps cross them at this pitch per net,
-# which fixes the partition's feed points.
+# which fixes the partition's feed points. The M7 pitch is the partition
+# pitch because at 10.8 um the column table dropped 3.5 mV.
 set partition_m6_strap_pitch 5.4
-set top_m7_strap_pitch 10.8
+set top_m7_strap_pitch 5.4
 
 # Macro keep-outs
 set macro_halo 2.0

@@ -59,11 +59,16 @@ foreach item $cells {
 }
 puts [format "power: SRAMs %.1f mW, %d cells %.1f mW" [expr {$macro_power * 1e3}] [llength $cells] [expr {$cell_power * 1e3}]]
 
-# Feed each net where the top's M7 straps cross its M6 pins. The top
-# alternates the nets, so VSS straps sit half a pitch from VDD straps.
-proc write_sources {net_name offset file_name} {
+# Feed each net where the top's M7 straps cross its M6 pins. The straps
+# fall at a different x on each partition column of the top. Take each
+# net from the column that puts the column table farthest from its feed
+# points (VDD as on u_part0, VSS as on u_part2).
+set first_feed(VDD) 2.538
+set first_feed(VSS) 2.214
+proc write_sources {net_name file_name} {
   set net [[block] findNet $net_name]
   set pitch $::top_m7_strap_pitch
+  set first $::first_feed($net_name)
   set sink [open $file_name w]
   set count 0
   foreach swire [$net getSWires] {
@@ -74,8 +79,10 @@ proc write_sources {net_name offset file_name} {
       set lx [ord::dbu_to_microns [$box xMin]]
       set ux [ord::dbu_to_microns [$box xMax]]
       set y [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2.0}]
-      for {set x [expr {$lx + $offset}]} {$x < $ux} {set x [expr {$x + $pitch}]} {
+      set x [expr {$first + ceil(($lx - $first) / $pitch - 1e-6) * $pitch}]
+      for {} {$x < $ux} {set x [expr {$x + $pitch}]} {
         puts $sink [format "%.3f, %.3f, 0.5, %s" $x $y [expr {$net_name eq "VDD" ? 0.7 : 0.0}]]
+        lappend ::feed_points($net_name) [format {["M6", %.3f, %.3f]} $x $y]
         incr count
       }
     }
@@ -86,8 +93,20 @@ proc write_sources {net_name offset file_name} {
 
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0.0
-write_sources VDD [expr {$top_m7_strap_pitch / 2.0}] [build_file ir_sources_vdd.txt]
-write_sources VSS $top_m7_strap_pitch [build_file ir_sources_vss.txt]
+set feed_points(VDD) {}
+set feed_points(VSS) {}
+write_sources VDD [build_file ir_sources_vdd.txt]
+write_sources VSS [build_file ir_sources_vss.txt]
+
+# Write the same feed points for sign-off
+set toml [open [build_file enc_part.feeds.toml] w]
+puts $toml "# Feed points of enc_part at the top's M7 straps, every $top_m7_strap_pitch um per net, written by flow/enc_part/ir_estimate.tcl"
+puts $toml "\[power\]"
+foreach net {VDD VSS} {
+  puts $toml "sources.$net = \[\n  [join $feed_points($net) ",\n  "]\n\]"
+}
+close $toml
+puts "wrote [build_file enc_part.feeds.toml]"
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc [build_file ir_sources_[string tolower $net].txt] \
     -voltage_file [build_file ir_${stage}_[string tolower $net].csv]

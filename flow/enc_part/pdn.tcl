@@ -18,7 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Size the grid from the drop allowed inside the partition, 0.4% of 0.7 V
 # (2.8 mV), at the virus workload's 81 mW. The SRAMs take 7.1 mW (column
 # table) to 9.2 mW (each gap SRAM) of it through their M4 pins. The top
-# feeds each M6 strap only where its M7 straps cross, every 10.8 um.
+# feeds each M6 strap only where its M7 straps cross, every 5.4 um.
+# At 10.8 um the column table's 10 mA ran up to 3.3 um along 0.288 um
+# M6 (1.3 ohm/um) and dropped 3.0 mV on VDD and 3.5 mV on VSS.
 # With 0.12 um M5 straps every 2.7 um the routed partition dropped 4.4 mV
 # on VDD and 4.8 mV on VSS, worst at the column table, which draws 10 mA.
 # M5 straps twice as wide and twice as dense (0.216 um every 1.35 um) take
