@@ -74,12 +74,20 @@ synthesis of the present RTL, with the new margins, routes with no
 overflow and 0 router violations. It has not been through sign-off yet.
 
 ===========================  ================  ================
-Routing stage, new netlist   Margins 10 and 0  Margins 25 and 10
+New netlist                  Margins 10 and 0  Margins 25 and 10
 ===========================  ================  ================
-Setup WNS at SS              -46.8 ps (fresh)  +12.5 ps
-Hold WNS at SS               +20.2 ps          +22.0 ps
-Hold WNS at FF               +5.6 ps           +10.1 ps
+Setup WNS at SS, stage       -46.8 ps (fresh)  +12.5 ps
+Hold WNS at SS, stage        +20.2 ps          +22.0 ps
+Hold WNS at FF, stage        +5.6 ps           +10.1 ps
+Setup WNS at SS, sign-off    -52.2 ps          +17.1 ps
+Hold WNS at FF, sign-off     +7.2 ps           +10.3 ps
+Shift hold at FF, sign-off   +5.7 ps           +10.3 ps
 ===========================  ================  ================
+
+The sign-off figures of the new netlist come from reports of
+``signoff run ... --only timing`` on a configuration that names the new
+layout's files. With the margins of 25 and 10 ps, every mode (func, shift,
+bist) meets setup and hold at SS, TT and FF in those reports.
 
 Not checked
 -----------
