@@ -111,3 +111,10 @@ workload = "test=virus_workload"
 [[rebuilt]]
 committed = "signoff/enc_top.bumps.toml"
 built = "build/enc_top/bumps.toml"
+
+# Scan inputs in the functional modes
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "bist"]
+reason = "scan_in carries data only in mode shift, where it is timed against scan_clk. In func and bist scan_en is held at 0, so no flop and no partition loads from it, and its paths are false there."
