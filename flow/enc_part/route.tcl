@@ -35,13 +35,8 @@ report_clock_spread global_route
 # Check antennas on the global routes
 check_antennas -report_file [build_file antenna_global_route.rpt]
 
-# Route in detail with 8 threads only while the machine has room for them
-set load [lindex [split [string trim [exec cat /proc/loadavg]]] 0]
-set threads [expr {$load < $route_load_limit ? 8 : 4}]
-set_thread_count $threads
-puts "detailed route: load $load, $threads threads"
+# Route in detail
 detailed_route -output_drc [build_file route_drc.rpt] -verbose 1
-set_thread_count 4
 
 # Count the violations left
 set report [open [build_file route_drc.rpt]]

@@ -20,5 +20,3 @@ set clock_max_slew 45
 set setup_margin 10
 set hold_margin 10
 
-# Routing
-set route_load_limit 8

@@ -47,14 +47,13 @@ estimate_parasitics -global_routing
 count_cells global_route
 report_corner_slacks repaired_global_route
 
-# Route in detail with 8 threads only while the machine has room for them
+# Route in detail and count the violations left
 proc route_in_detail {report} {
-  set load [lindex [split [string trim [exec cat /proc/loadavg]]] 0]
-  set threads [expr {$load < $::route_load_limit ? 8 : 4}]
-  set_thread_count $threads
-  puts "detailed route: load $load, $threads threads"
   detailed_route -output_drc [build_file $report] -verbose 1
-  set_thread_count 4
+  set channel [open [build_file $report]]
+  set violations [regexp -all -line -nocase {^\s*violation type} [read $channel]]
+  close $channel
+  puts "router violations: $violations"
 }
 route_in_detail route_first_drc.rpt
 extract_parasitics -exact -for_timing -ext_model_file $rcx_rules

@@ -63,6 +63,5 @@ set hold_margin 10
 # which times SS and FF in one session against one reference pin, and
 # setup into the partitions' cfg inputs 5 ps worse than a fresh extraction.
 # The repairs on routed wires keep these margins.
-set route_load_limit 8
 set route_setup_margin 25
 set route_hold_margin 10
