@@ -15,7 +15,7 @@ CORNERS := ss tt ff
 MODES := func shift bist
 
 .PHONY: all vectors model-test synth floorplan pdn place cts route final views \
-        handoff equivalence check-floorplan bench mutants early ci signoff \
+        handoff equivalence check-floorplan check-flow bench mutants early ci signoff \
         signoff-part signoff-top own-checks clean
 
 all: final views handoff
@@ -130,6 +130,10 @@ equivalence: $(PART)/final.odb $(TOP)/final.odb
 	$(EQUIVALENCE_FINAL_TOP)
 	$(EQUIVALENCE_BAD_PART)
 
+# Router violations and routed slack against the open items
+check-flow: $(PART)/final.odb $(TOP)/final.odb
+	$(PYTHON) scripts/check_flow.py --self-test enc_part=$(PART)/route.log enc_top=$(TOP)/route.log
+
 # Floorplan and scan targets of the placed levels
 check-floorplan: $(PART)/placed.odb $(TOP)/placed.odb
 	$(PYTHON) scripts/check_floorplan.py --self-test
@@ -153,7 +157,7 @@ early: $(PART)/placed.odb $(TOP)/placed.odb
 ci:
 	$(MAKE) model-test
 	$(MAKE) -j3 bench mutants final
-	$(MAKE) check-floorplan early equivalence
+	$(MAKE) check-floorplan check-flow early equivalence
 
 # Whole sign-off of every level from a clean checkout, then the project's own
 # checks on the routed layout. The partition's run must pass before the top's.
