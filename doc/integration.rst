@@ -4,32 +4,40 @@ Karaka-ENC integration notes
 
 Karaka-ENC is delivered as one hard block, ``enc_top``, with eight placed
 copies of the hardened partition ``enc_part`` inside it. You place it as a
-macro of about 950 x 278 um, feed it through its own bump grid, and drive it
+macro of 971.24 x 287.28 um, feed it through its own bump grid, and drive it
 from the chip's clock, reset and test controller. The sizes come from the
-Karaka-ENC specification, section Floorplan, and follow the first synthesis.
+Karaka-ENC specification, section Outline at RTL freeze.
 The port behaviour is given in the Karaka-ENC interface document.
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout of the repository. Both
-levels are delivered, so that you can time the top flat with the partitions'
-parasitics.
+``make handoff`` builds the views from a clean checkout of the repository
+into ``build/handoff/enc_top`` and ``build/handoff/enc_part``. Both levels are
+delivered, so that you can time the top flat with the partitions' netlists
+and parasitics.
 
 ============  ==============  ==================================================
 View          Levels          Content
 ============  ==============  ==================================================
-GDS           top, partition  routed layout, with the SRAM and partition
-                              layouts merged in
-LEF           top, partition  abstract with pins, routing obstructions and
-                              power pins
-Liberty       top, partition  timing model at SS (0.63 V, 100 C) for setup and
-                              at FF for hold
-netlist       top, partition  Verilog after routing, with the scan chains
-                              stitched
-SPEF          top, partition  extracted parasitics at each corner
-SDC           top, partition  one file per mode (func, shift, bist)
+GDS           top, partition  ``final.gds``, routed layout with the partition
+                              layouts merged in at the top (the SRAMs stay as
+                              their abstract views, because the kit has no
+                              SRAM layout)
+DEF           top, partition  ``final.def``, the finished layout
+netlist       top, partition  ``final.v``, Verilog after routing, with the scan
+                              chains stitched
+SPEF          top             ``final.spef``, extracted with the kit's rules
+SDC           top, partition  ``LEVEL.MODE.sdc`` for func, shift and bist
+LEF           partition       ``enc_part.lef``, abstract with pins and
+                              obstructions
+Liberty       partition       ``enc_part_ss.lib``, ``_tt`` and ``_ff``, one
+                              timing model a corner, each written in its own
+                              session
 ============  ==============  ==================================================
+
+The top's own LEF and Liberty views and the partition's SPEF are not built
+yet. The sign-off command extracts parasitics of both levels itself.
 
 The SRAM macros have typical timing views only. Their timing is derated by
 10% instead of 5%, and every figure that rests on them is an estimate. Take
