@@ -38,7 +38,7 @@ setup slack (SS)       +37.9 ps            +37.9 ps
 hold slack (FF)        +9.1 ps             +9.1 ps
 drop VDD / VSS         0.43% / 0.46%       0.31% / 0.32%
 power at virus load    80.8 mW             80.8 mW
-mutants, all / control 90% / 80%           90% / 80%
+mutants, all, control  90%, 80%             90%, 80%
 =====================  ==================  ==================
 
 Top
@@ -55,6 +55,9 @@ simulation, grid, macros and mutants, and failed LVS on one short::
     FAIL  lvs          6 of 7 items passed, 2111 s
             fail shorts: 1 shorts: VDD to VSS to _00004_ to _00017_ (the database has no metal on M4 at 3.780 143.610 um)
 
-Its remaining checks had not finished when these records were written. The
+Its slack check then failed by 7.8 ps of setup at SS and by 20.2, 31.4 and
+36.9 ps of hold at SS, TT and FF, worst from ``in0_data[60]`` into stream 0's
+west slice. Power and electrical passed. Its drc, ir and clocks checks had
+not finished when these records were written. The
 flat check of the project gave a skew of 64.9 ps at SS and 48.5 ps at FF
 across the hierarchy, and 18.7 ps and 22.5 ps inside each partition.
