@@ -35,14 +35,14 @@ crossing carries half the current. The M5 straps take 9% more of the M5
 tracks. A trial global route of the same placement showed 3 to 4% of the
 die above 100% with either grid, and no overflow.
 
-=====================  ==============  ==============  ==============
-Figure                 M5 at 5.4 um    rail-end straps M5 at 2.7 um
-=====================  ==============  ==============  ==============
-VDD worst drop         3.49 mV 0.50%   2.54 mV 0.36%   1.74 mV 0.25%
-VSS worst drop         3.14 mV 0.45%   2.31 mV 0.33%   1.38 mV 0.20%
-VDD mean drop          1.06 mV         0.99 mV         0.60 mV
-Worst place            rail ends       column table    column table
-=====================  ==============  ==============  ==============
+=====================  ==============  ================  ==============
+Figure                 M5 at 5.4 um    rail-end straps   M5 at 2.7 um
+=====================  ==============  ================  ==============
+VDD worst drop         3.49 mV 0.50%   2.54 mV 0.36%     1.74 mV 0.25%
+VSS worst drop         3.14 mV 0.45%   2.31 mV 0.33%     1.38 mV 0.20%
+VDD mean drop          1.06 mV         0.99 mV           0.60 mV
+Worst place            rail ends       column table      column table
+=====================  ==============  ================  ==============
 
 The first two columns were run on a netlist of 44,428 cells and the last
 on 44,670 cells. Lines from the report of the present grid::

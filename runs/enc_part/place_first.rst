@@ -60,8 +60,8 @@ crowded spots lie at the mouths of the tree channels and over the gap
 SRAMs, where only M5 and M6 are free.
 
 The picture shows what the floorplan intends. The gap SRAMs' read loads
-sit in the two tree channels, the output registers (u_output) and the
-payload staging sit in the output channel under the out_ pins, and the
+sit in the two tree channels, the output registers (``u_output``) and the
+payload staging sit in the output channel under the ``out_`` pins, and the
 column table's loads sit beside it at the inner edge. At a density of 0.70
 the placer leaves the strips under u_gap0 and u_gap3 at the west and east
 ends empty.

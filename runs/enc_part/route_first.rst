@@ -38,16 +38,16 @@ Timing after each stage
 SS and FF are loaded in one session from the tree on, and setup and hold
 are repaired at both, with 10 ps of setup and 10 ps of hold margin.
 
-========================  ==========  ========  =========  ==========  ========
-Stage                     SS setup    SS TNS    SS hold    FF setup    FF hold
-========================  ==========  ========  =========  ==========  ========
-Placed, ideal clock       +51.5       0         +7.8       n/a         n/a
-Tree built                +7.1        0         -51.4      +113.2      -36.6
-Tree, repaired            +2.1        0         +20.4      +128.7      +9.9
-Global route              -25.5       -241.6    +5.7       +127.2      +2.6
-Global route, repaired    +14.9       0         +33.5      +124.9      +10.2
-Detailed route, extracted +21.5       0         +32.9      +132.5      +9.6
-========================  ==========  ========  =========  ==========  ========
+==========================  ==========  ========  =========  ==========  ========
+Stage                       SS setup    SS TNS    SS hold    FF setup    FF hold
+==========================  ==========  ========  =========  ==========  ========
+Placed, ideal clock         +51.5       0         +7.8       n/a         n/a
+Tree built                  +7.1        0         -51.4      +113.2      -36.6
+Tree, repaired              +2.1        0         +20.4      +128.7      +9.9
+Global route                -25.5       -241.6    +5.7       +127.2      +2.6
+Global route, repaired      +14.9       0         +33.5      +124.9      +10.2
+Detailed route, extracted   +21.5       0         +32.9      +132.5      +9.6
+==========================  ==========  ========  =========  ==========  ========
 
 All figures are in ps. Global routing finished without overflow (the
 stage stops on any), and detailed routing ended with 0 violations. The
