@@ -4,7 +4,8 @@ include tools/checks_tools.mk
 
 PYTHON ?= python3
 
-.PHONY: check-reset-x check-reset-x-netlist check-slvt check-scan-shift check-skew check-flat-timing
+.PHONY: check-reset-x check-reset-x-netlist check-slvt check-scan-shift check-skew check-flat-timing \
+        ir-maps virus-activity
 
 # Layout stage that the layout checks read (placed now, final once routed)
 CHECK_STAGE ?= placed
@@ -56,3 +57,19 @@ check-skew: $(PART_CHECK_NETLIST)
 check-flat-timing: $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	$(PYTHON) scripts/check_timing.py --self-test --pnr '$(PNR)'
 	$(PYTHON) scripts/check_timing.py --sessions flat --stage $(CHECK_STAGE) --part-netlist $(PART_CHECK_NETLIST) --top-netlist $(TOP_CHECK_NETLIST) --part-spef $(PART_CHECK_SPEF) --top-spef $(TOP_CHECK_SPEF) --pnr '$(PNR)'
+
+# Sign-off output that the IR maps and the activity table read
+SIGNOFF_OUT_PART ?= build/signoff/enc_part
+SIGNOFF_OUT_TOP ?= build/signoff/enc_top
+PART_LEF ?= build/enc_part/enc_part.lef
+
+# IR maps of both levels at the virus workload
+ir-maps:
+	$(PYTHON) scripts/ir_map.py --self-test --out build/checks/ir
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT_PART) --out build/checks/ir
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT_TOP) --lef $(PART_LEF) --out build/checks/ir
+
+# Gap SRAM and tree activity of the partition at the virus workload
+virus-activity:
+	$(PYTHON) scripts/virus_activity.py --self-test
+	$(PYTHON) scripts/virus_activity.py $(SIGNOFF_OUT_PART) --out build/checks/activity/enc_part_virus_activity.txt
