@@ -133,6 +133,11 @@ if {$scope eq "flat"} {
 # The top's SDC gives the SRAMs the common 5% derate, and the partition's
 # gives them 10% for their typical-only views, so the flat session adds it.
 require_file $sdc "SDC"
+if {$stage eq "final"} {
+  # Count port budgets from the built tree's mean register arrival, as the
+  # layout flow and sign-off do, rather than from the ideal clock edge.
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_64x256 */fakeram7_128x64}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
