@@ -20,7 +20,7 @@ SESSION_LINES = [
     ("session", re.compile(r"^CHECK session (\S+) (\S+) (\S+) stage (\S+)$")),
     ("skew", re.compile(r"^CHECK skew (\S+) (\S+): (-?[\d.]+) ps \(late (-?[\d.]+), early (-?[\d.]+)\) "
                         r"over (\d+) clock pins, limit (\d+): (ok|MISS)$")),
-    ("slack", re.compile(r"^CHECK slack (\S+) (\S+) (setup|hold): (-?[\d.]+) ps: (ok|MISS)$")),
+    ("slack", re.compile(r"^CHECK slack (\S+) (\S+) (setup|hold): (-?[\d.]+) ps between registers: (ok|MISS)$")),
     ("info", re.compile(r"^CHECK info ")),
     ("note", re.compile(r"^CHECK note: ")),
     ("error", re.compile(r"^CHECK error: (.+)$")),

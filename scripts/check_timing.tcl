@@ -173,15 +173,28 @@ if {$scope eq "flat"} {
   if {$stage ne "final"} {
     unset_propagated_clock [all_clocks]
   }
+  # Judge the paths between registers, which cross the partitions' edges
+  # here with their real trees and wires. Port paths are judged by the top's
+  # sign-off against the mean arrival of the top's own registers, while this
+  # session's mean also counts every partition register, so they are only
+  # reported.
+  set registers [all_registers]
   set checks [expr {$corner eq "SS" ? {max min} : {min}}]
   foreach check $checks {
     set name [expr {$check eq "max" ? "setup" : "hold"}]
-    set slack [worst_slack -$check]
-    set verdict [judge $slack 0.0 min]
-    puts [format "CHECK slack %s %s %s: %.1f ps: %s" $mode $corner $name $slack $verdict]
-    if {$verdict ne "ok"} {
-      report_checks -path_delay $check -group_path_count 1 -digits 1
+    set paths [find_timing_paths -from $registers -to $registers -path_delay $check -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      puts "CHECK error: no $name path between registers"
+      exit 1
     }
+    set slack [get_property [lindex $paths 0] slack]
+    set verdict [judge $slack 0.0 min]
+    puts [format "CHECK slack %s %s %s: %.1f ps between registers: %s" $mode $corner $name $slack $verdict]
+    if {$verdict ne "ok"} {
+      report_checks -from $registers -to $registers -path_delay $check -group_path_count 1 -digits 1
+    }
+    set port_slack [worst_slack -$check]
+    puts [format "CHECK info %s %s %s: %.1f ps over every path, ports included, not judged here" $mode $corner $name $port_slack]
   }
 }
 
