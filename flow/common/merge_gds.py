@@ -1,6 +1,7 @@
 """GDS of a routed level"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -14,6 +15,7 @@ def main():
     parser.add_argument("--technology", required=True, help="KLayout technology file with the DEF layer map")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--block-gds", nargs="*", default=[], help="GDS of hardened blocks placed in the top cell")
     parser.add_argument("--allow-empty", default="", help="cells that may stay empty, as a regular expression")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -38,9 +40,36 @@ def main():
             cell.clear()
 
     # Take each cell's layout from the GDS files
+    library_cells = set()
     for path in args.gds:
         print(f"merge: reading {path}")
         layout.read(path)
+        library = db.Layout()
+        library.read(path)
+        library_cells.update(cell.name for cell in library.each_cell())
+
+    # Add each hardened block with its own vias renamed
+    # A block's router names its vias as the top's does, and a GDS read
+    # into the layout joins cells of one name, so the top's vias would take
+    # the block's larger enclosures and short to the top's wires. The
+    # block's library cells are emptied, since the top already holds them.
+    for path in args.block_gds:
+        print(f"merge: reading block {path}")
+        block = db.Layout()
+        block.read(path)
+        renamed = 0
+        for cell in block.each_cell():
+            if cell.name in library_cells:
+                cell.clear()
+            elif cell.name.startswith("VIA_"):
+                owner = block.top_cell().name
+                cell.name = f"{owner}_{cell.name}"
+                renamed += 1
+        staged = f"{args.out}.block.gds"
+        block.write(staged)
+        layout.read(staged)
+        os.remove(staged)
+        print(f"merge: {renamed} vias of {block.top_cell().name} renamed")
 
     # Copy the top cell's tree alone into the output
     merged = db.Layout()

@@ -37,5 +37,5 @@ foreach vt {R L SL} {
 }
 exec $::env(PYTHON_EXE) flow/common/merge_gds.py --def [build_file final.def] --top $level \
   --technology $platform_dir/KLayout/asap7.lyt --lef $tech_lef {*}$cell_lefs {*}$sram_lefs [file normalize $part_lef] \
-  --gds {*}$cell_gds $part_views/final.gds --allow-empty {fakeram.*} --out [build_file final.gds] \
+  --gds {*}$cell_gds --block-gds $part_views/final.gds --allow-empty {fakeram.*} --out [build_file final.gds] \
   >@ stdout 2>@ stderr
