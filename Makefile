@@ -59,12 +59,12 @@ synth: $(PART)/1_synth.v $(TOP)/1_synth.v
 # placement with scan stitching, clock tree, routing, and the finished layout
 # (fill, DEF, netlist, GDS). $(2) lists what the level takes from below it.
 define layout_stages
-$(1)_STAMP_floorplan := $$(call content_stamp,$(1)_floorplan,$(FLOW_COMMON) flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl)
-$(1)_STAMP_pdn := $$(call content_stamp,$(1)_pdn,$(FLOW_COMMON) flow/$(1)/pdn.tcl flow/$(1)/settings.tcl)
-$(1)_STAMP_place := $$(call content_stamp,$(1)_place,$(FLOW_COMMON) flow/$(1)/place.tcl flow/$(1)/settings.tcl constraints/$(1)/*.sdc)
-$(1)_STAMP_cts := $$(call content_stamp,$(1)_cts,$(FLOW_COMMON) flow/$(1)/cts.tcl flow/$(1)/settings.tcl constraints/$(1)/*.sdc)
-$(1)_STAMP_route := $$(call content_stamp,$(1)_route,$(FLOW_COMMON) flow/$(1)/route.tcl flow/$(1)/settings.tcl constraints/$(1)/*.sdc)
-$(1)_STAMP_finish := $$(call content_stamp,$(1)_finish,$(FLOW_COMMON) flow/$(1)/finish.tcl flow/$(1)/settings.tcl)
+$(1)_STAMP_floorplan := $$(call content_stamp,$(1)_floorplan,$(FLOW_COMMON) flow/$(1)/floorplan.tcl $$(LEVEL_FILES_$(1)))
+$(1)_STAMP_pdn := $$(call content_stamp,$(1)_pdn,$(FLOW_COMMON) flow/$(1)/pdn.tcl $$(LEVEL_FILES_$(1)))
+$(1)_STAMP_place := $$(call content_stamp,$(1)_place,$(FLOW_COMMON) flow/$(1)/place.tcl $$(LEVEL_FILES_$(1)) constraints/$(1)/*.sdc)
+$(1)_STAMP_cts := $$(call content_stamp,$(1)_cts,$(FLOW_COMMON) flow/$(1)/cts.tcl $$(LEVEL_FILES_$(1)) constraints/$(1)/*.sdc)
+$(1)_STAMP_route := $$(call content_stamp,$(1)_route,$(FLOW_COMMON) flow/$(1)/route.tcl $$(LEVEL_FILES_$(1)) constraints/$(1)/*.sdc)
+$(1)_STAMP_finish := $$(call content_stamp,$(1)_finish,$(FLOW_COMMON) flow/$(1)/finish.tcl $$(LEVEL_FILES_$(1)))
 
 build/$(1)/floorplan.odb: build/$(1)/1_synth.v $$($(1)_STAMP_floorplan) $(2)
 	LEVEL=$(1) BUILD=build/$(1) $$(PNR) flow/$(1)/floorplan.tcl 2>&1 | tee build/$(1)/floorplan.log
@@ -85,6 +85,10 @@ build/$(1)/final.odb: build/$(1)/route.odb $$($(1)_STAMP_finish) $(3)
 	LEVEL=$(1) BUILD=build/$(1) $$(PNR) flow/$(1)/finish.tcl 2>&1 | tee build/$(1)/finish.log
 endef
 
+# Settings and shared procedures of each level, read by every stage
+LEVEL_FILES_enc_part := flow/enc_part/settings.tcl
+LEVEL_FILES_enc_top := flow/enc_top/settings.tcl flow/enc_top/clock_report.tcl flow/enc_top/timing.tcl
+
 # Partition views for the top, from the routed partition, one session a corner
 PART_VIEWS := $(PART)/enc_part.lef $(foreach c,$(CORNERS),$(PART)/enc_part_$(c).lib)
 
@@ -102,26 +106,39 @@ $(PART)/enc_part_tt.lib: $(PART)/final.odb $(ABSTRACT_STAMP)
 $(PART)/enc_part_ff.lib: $(PART)/final.odb $(ABSTRACT_STAMP)
 	LEVEL=enc_part BUILD=$(PART) CORNER=ff ABSTRACT_STAGE=final $(PNR) flow/enc_part/abstract.tcl 2>&1 | tee $(PART)/abstract_ff.log
 
+# Top views for chip integration, one session a corner
+TOP_VIEWS := $(TOP)/enc_top.lef $(foreach c,$(CORNERS),$(TOP)/enc_top_$(c).lib)
+TOP_ABSTRACT_STAMP := $(call content_stamp,enc_top_abstract,$(FLOW_COMMON) flow/enc_top/abstract.tcl flow/enc_top/settings.tcl constraints/enc_top/func.sdc)
+
+$(TOP)/enc_top_ss.lib $(TOP)/enc_top.lef &: $(TOP)/final.odb $(PART_VIEWS) $(TOP_ABSTRACT_STAMP)
+	LEVEL=enc_top BUILD=$(TOP) CORNER=ss $(PNR) flow/enc_top/abstract.tcl 2>&1 | tee $(TOP)/abstract_ss.log
+
+$(TOP)/enc_top_tt.lib: $(TOP)/final.odb $(PART_VIEWS) $(TOP_ABSTRACT_STAMP)
+	LEVEL=enc_top BUILD=$(TOP) CORNER=tt $(PNR) flow/enc_top/abstract.tcl 2>&1 | tee $(TOP)/abstract_tt.log
+
+$(TOP)/enc_top_ff.lib: $(TOP)/final.odb $(PART_VIEWS) $(TOP_ABSTRACT_STAMP)
+	LEVEL=enc_top BUILD=$(TOP) CORNER=ff $(PNR) flow/enc_top/abstract.tcl 2>&1 | tee $(TOP)/abstract_ff.log
+
 floorplan: $(PART)/floorplan.odb $(TOP)/floorplan.odb
 pdn: $(PART)/pdn.odb $(TOP)/pdn.odb
 place: $(PART)/placed.odb $(TOP)/placed.odb
 cts: $(PART)/cts.odb $(TOP)/cts.odb
 route: $(PART)/route.odb $(TOP)/route.odb
 final: $(PART)/final.odb $(TOP)/final.odb
-views: $(PART_VIEWS)
+views: $(PART_VIEWS) $(TOP_VIEWS)
 
 # Hand-off views of every level: GDS, netlist, DEF, SPEF, SDC by mode, and
 # the partition's LEF and Liberty by corner
 HANDOFF := build/handoff
 
-handoff: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
+handoff: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS) $(TOP_VIEWS)
 	for level in enc_part enc_top; do \
 	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.def $(HANDOFF)/$$level/; \
-	  if [ -f build/$$level/final.spef ]; then cp build/$$level/final.spef $(HANDOFF)/$$level/; fi; \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.def build/$$level/final.spef $(HANDOFF)/$$level/; \
 	  for mode in $(MODES); do cp constraints/$$level/$$mode.sdc $(HANDOFF)/$$level/$$level.$$mode.sdc; done; \
 	done
 	cp $(PART_VIEWS) $(HANDOFF)/enc_part/
+	cp $(TOP_VIEWS) $(HANDOFF)/enc_top/
 	ls -l $(HANDOFF)/*
 
 # Equivalence of the routed netlists with the RTL

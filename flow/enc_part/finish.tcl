@@ -21,6 +21,13 @@ save_stage final
 write_verilog -remove_cells [concat $filler_masters $tap_master] [build_file final.v]
 puts "wrote [build_file final.v]"
 
+# Extract the wires for the hand-off and the flat timing check
+read_sdc [func_sdc]
+source flow/common/rc.tcl
+extract_parasitics -ext_model_file $rcx_rules
+write_spef [build_file final.spef]
+puts "wrote [build_file final.spef]"
+
 # Merge the cells' layout into the GDS
 set cell_gds {}
 foreach vt {R L SL} {
