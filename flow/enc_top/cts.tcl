@@ -32,7 +32,11 @@ repair_design
 read_sdc $sdc_file
 
 # Build the trees of clk and tck
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+# The tree is balanced without regard to the data paths. Skew spent on
+# timing left stream 0's west slice 18 ps early at SS and 25 ps late at FF
+# against the mean, which failed its port paths at both corners, while a
+# balanced tree keeps every port register within 20 ps at both.
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -no_timing
 count_cells clock_tree
 
 # Read the constraints again, so that port budgets count from the mean
@@ -58,7 +62,7 @@ report_top_clock clock_tree
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
 count_cells repair_setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 count_cells repair_hold
 
 # Legalize

@@ -55,13 +55,17 @@ set clock_max_skew 30
 set clock_max_slew 45
 
 # Repair after the tree
+# Port paths carry no shared clock path, so 5% derates on about 330 ps of
+# tree at FF and 570 ps at SS ask about 50 ps of hold at every input port
+# register and on the long hops between slices: about 11,000 hold buffers,
+# over the repair's default share of the cells.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 5
+set hold_buffer_percent 60
 
 # Routing
-# Sign-off read hold at the ports at FF up to 9 ps worse than this flow,
-# which times SS and FF in one session against one reference pin, and
-# setup into the partitions' cfg inputs 5 ps worse than a fresh extraction.
-# The repairs on routed wires keep these margins.
+# Sign-off read setup into the partitions' cfg inputs 5 ps worse than a
+# fresh extraction. The repairs on routed wires keep these margins.
 set route_setup_margin 25
 set route_hold_margin 10
+
