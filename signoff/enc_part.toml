@@ -57,5 +57,10 @@ reason = "The layout flow swaps the flops for scan flops and stitches the chains
 
 [power]
 workload = "test=virus_workload"
+# Take the activity of the steady state alone, from the third codeword's
+# start to the last one's, which the workload prints. The whole run holds
+# configuration and reset, which would dilute the virus load.
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 # The feed points are where the top's M7 straps land on the partition's M6
 # pins, at the strap pitch of the two grids, not the whole pins.

@@ -105,6 +105,11 @@ reason = "The layout flow swaps the flops for scan flops and stitches the chains
 
 [power]
 workload = "test=virus_workload"
+# Take the activity of the steady state alone, from the third codeword's
+# start to the last one's, which the workload prints. The whole run holds
+# configuration and reset, which would dilute the virus load.
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 # The bump feed points come from the top's power grid stage, which writes them
 # for the layout it builds. The committed copy must equal the rebuilt one.
