@@ -89,11 +89,18 @@ endef
 LEVEL_FILES_enc_part := flow/enc_part/settings.tcl
 LEVEL_FILES_enc_top := flow/enc_top/settings.tcl flow/enc_top/clock_report.tcl flow/enc_top/timing.tcl
 
+# Hold ECO of the routed top, which its finish reads
+TOP_ECO_STAMP := $(call content_stamp,enc_top_eco,$(FLOW_COMMON) flow/enc_top/eco.tcl $(LEVEL_FILES_enc_top) constraints/enc_top/*.sdc)
+
+$(TOP)/eco.odb: $(TOP)/route.odb $(TOP_ECO_STAMP)
+	rm -f $(TOP)/eco_drc.rpt
+	LEVEL=enc_top BUILD=$(TOP) $(PNR_ROUTE) flow/enc_top/eco.tcl 2>&1 | tee $(TOP)/eco.log
+
 # Partition views for the top, from the routed partition, one session a corner
 PART_VIEWS := $(PART)/enc_part.lef $(foreach c,$(CORNERS),$(PART)/enc_part_$(c).lib)
 
 $(eval $(call layout_stages,enc_part,,))
-$(eval $(call layout_stages,enc_top,$(PART_VIEWS),$(PART)/final.odb))
+$(eval $(call layout_stages,enc_top,$(PART_VIEWS),$(PART)/final.odb $(TOP)/eco.odb))
 
 ABSTRACT_STAMP := $(call content_stamp,enc_part_abstract,$(FLOW_COMMON) flow/enc_part/abstract.tcl constraints/enc_part/func.sdc)
 
@@ -149,7 +156,7 @@ equivalence: $(PART)/final.odb $(TOP)/final.odb
 
 # Router violations and routed slack against the open items
 check-flow: $(PART)/final.odb $(TOP)/final.odb
-	$(PYTHON) scripts/check_flow.py --self-test enc_part=$(PART)/route.log enc_top=$(TOP)/route.log
+	$(PYTHON) scripts/check_flow.py --self-test enc_part=$(PART)/route.log enc_top=$(TOP)/eco.log
 
 # Floorplan and scan targets of the placed levels
 check-floorplan: $(PART)/placed.odb $(TOP)/placed.odb

@@ -7,8 +7,8 @@ source flow/enc_top/settings.tcl
 
 read_platform_liberty SS
 read_liberty $part_lib
-read_db [build_file route.odb]
-count_cells route
+read_db [build_file eco.odb]
+count_cells eco
 
 # Fill the rows
 filler_placement $filler_masters

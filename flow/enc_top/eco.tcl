@@ -1,0 +1,108 @@
+# Top hold ECO
+
+source flow/common/settings.tcl
+source flow/common/platform.tcl
+source flow/common/procs.tcl
+source flow/enc_top/settings.tcl
+source flow/enc_top/clock_report.tcl
+source flow/enc_top/timing.tcl
+
+read_platform_corners {SS FF}
+read_liberty -corner ss $part_views/enc_part_ss.lib
+read_liberty -corner ff $part_views/enc_part_ff.lib
+read_db [build_file route.odb]
+source flow/common/rc.tcl
+time_extracted_wires
+report_corner_slacks routed
+
+# Register data pins under the hold target, with their worst setup slack,
+# in the constraints' unit (ps)
+proc hold_misses {target} {
+  set misses {}
+  foreach pin [all_registers -data_pins] {
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $hold] || $hold >= $target} {
+      continue
+    }
+    lappend misses [list $pin $hold [get_property $pin slack_max]]
+  }
+  return $misses
+}
+
+# Put a buffer in front of one register pin, on the register's site
+proc buffer_pin {iterm master name} {
+  set register [$iterm getInst]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create [block] $master $name]
+  set new_net [odb::dbNet_create [block] ${name}_net]
+  $iterm disconnect
+  $iterm connect $new_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  lassign [$register getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Delay each missing data pin alone
+# A skid register's data pin shares its mux with the output register,
+# whose setup at SS leaves no room for delay on the shared net, so the
+# repair stops short there. A buffer at the data pin delays no other
+# path. A pin gets only the buffers that its own setup slack pays for.
+# The edits are made in one round, before the routing layers are set and
+# the incremental global route starts: with either in place, every edit
+# was estimated and routed again at once, and a hundred of them took over
+# 30 GB. The legalizer then moves the new buffers off their registers,
+# which routes their nets again.
+set master [[ord::get_db] findMaster $eco_buffer_cell]
+set misses [hold_misses $eco_hold_target]
+set edits {}
+set short 0
+foreach miss $misses {
+  lassign $miss pin hold setup
+  set wanted [expr {int(ceil(($eco_hold_target - $hold) / $eco_buffer_hold))}]
+  set allowed [expr {int(floor(($setup - $eco_setup_margin) / $eco_buffer_setup))}]
+  set count [expr {max(0, min($wanted, $allowed))}]
+  if {$count < $wanted} {
+    incr short
+    puts [format "eco: %s hold %.1f setup %.1f ps, room for %d of %d buffers" [get_full_name $pin] $hold $setup $count $wanted]
+  }
+  lappend edits [list [sta::sta_to_db_pin $pin] $count]
+}
+set inserted 0
+foreach edit $edits {
+  lassign $edit iterm count
+  for {set index 0} {$index < $count} {incr index} {
+    buffer_pin $iterm $master eco_hold_$inserted
+    incr inserted
+  }
+}
+puts "eco: [llength $misses] data pins under $eco_hold_target ps of hold, $inserted buffers, $short pins short of setup room"
+
+# Legalize and route the new buffers
+set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
+apply_routing_layers
+global_connect
+if {$inserted > 0} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  route_in_detail eco_drc.rpt
+  time_extracted_wires
+}
+
+count_cells eco
+save_stage eco
+
+# Count the router's violations of the layout that is saved
+set drc_report [expr {[file exists [build_file eco_drc.rpt]] ? "eco_drc.rpt" : "route_drc.rpt"}]
+set channel [open [build_file $drc_report]]
+puts "router violations: [regexp -all -line -nocase {^\s*violation type} [read $channel]]"
+close $channel
+
+# Report the ECO's result in the routed stage's terms
+report_corner_slacks route
+report_top_clock eco
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes ff -group_path_count 3 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
