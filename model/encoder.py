@@ -20,8 +20,8 @@ def beats_from_blocks(blocks):
     return beats
 
 
-def encode_parity(code, payload):
-    """Return p1 (two blocks) and p2 (fourteen blocks) for 256 payload beats."""
+def accumulate(code, payload):
+    """Return A s and C s as sixteen blocks, and the gap vector g = C s + E y."""
     if len(payload) != PAYLOAD_BEATS:
         raise ValueError(f"payload has {len(payload)} beats, expected {PAYLOAD_BEATS}")
     columns = blocks_from_beats(payload)
@@ -42,6 +42,12 @@ def encode_parity(code, payload):
         if code.e[row] is not None:
             value ^= rotate(y, code.e[row])
         gap |= value << (BLOCK * row)
+    return accumulator, gap
+
+
+def encode_parity(code, payload):
+    """Return p1 (two blocks) and p2 (fourteen blocks) for 256 payload beats."""
+    accumulator, gap = accumulate(code, payload)
 
     # gap multiply
     p1 = 0
