@@ -45,8 +45,11 @@ their ``test`` plusarg.
        in 288, so a named hot spot switched at 22% of the required rate.
      - serious
      - A gap-read stress bit, set through the TAP, keeps the four gap SRAMs
-       read every cycle. The power workload sets it.
-     - test=virus_workload, the ir check of the partition at its activity
+       read every cycle. The power workload sets it, and its payloads give
+       every gap vector a one in every byte, so that no leaf of the
+       reduction trees is masked off for the whole workload.
+     - test=virus_workload, the ir check of the partition at its activity,
+       and the gap activity table of ``scripts/virus_activity.py``
    * - 4
      - IR budget at about 25 mA a bump. The first split gave the top 1.6%,
        while a known top-level drop scaled to this power density came to
@@ -137,8 +140,11 @@ their ``test`` plusarg.
        speed up more than wire at FF, so port-register arrival had no margin
        across corners.
      - minor
-     - Length-matched branches padded with wire, not delay cells.
-     - the clocks check at SS and FF
+     - The tree is balanced without regard to the data paths, which keeps
+       every port register within 15 ps of the mean arrival at SS and 20 ps
+       at FF, with offsets that differ by at most 15 ps between the
+       corners. Branches padded with wire were not built.
+     - the clocks check at SS and FF, the port timing record of the top
    * - 16
      - ``trst_n`` alone reset a toggle request while its clk-side copy
        stayed, so the clk side saw a change and started an unrequested March

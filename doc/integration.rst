@@ -27,17 +27,19 @@ GDS           top, partition  ``final.gds``, routed layout with the partition
 DEF           top, partition  ``final.def``, the finished layout
 netlist       top, partition  ``final.v``, Verilog after routing, with the scan
                               chains stitched
-SPEF          top             ``final.spef``, extracted with the kit's rules
+SPEF          top, partition  ``final.spef``, extracted with the kit's rules
 SDC           top, partition  ``LEVEL.MODE.sdc`` for func, shift and bist
-LEF           partition       ``enc_part.lef``, abstract with pins and
-                              obstructions
-Liberty       partition       ``enc_part_ss.lib``, ``_tt`` and ``_ff``, one
+LEF           top, partition  ``enc_top.lef`` and ``enc_part.lef``, abstracts
+                              with pins and obstructions
+Liberty       top, partition  ``LEVEL_ss.lib``, ``_tt`` and ``_ff``, one
                               timing model a corner, each written in its own
-                              session
+                              session from the func constraints without
+                              ``set_driving_cell``
 ============  ==============  ==================================================
 
-The top's own LEF and Liberty views and the partition's SPEF are not built
-yet. The sign-off command extracts parasitics of both levels itself.
+The top's timing models are written with the partitions' models of the same
+corner. They leave out the path exceptions that name inner pins (the scan
+inputs and the TAP crossings), so they are tighter than the layout there.
 
 The SRAM macros have typical timing views only. Their timing is derated by
 10% instead of 5%, and every figure that rests on them is an estimate. Take
@@ -71,8 +73,9 @@ Clock
 ``u_part2``, and the block's tree has its root at the die centre. Balance
 your clock to the ``clk`` pin with the insertion delay that the Liberty view
 gives. Inside the block, skew is at most 120 ps across the hierarchy. The
-port registers at the die edges are length-matched to the root, so the port
-budgets hold at SS and FF alike.
+tree is balanced without regard to the data paths, so the port registers at
+the die edges keep nearly the same offset from the mean arrival at SS and
+FF, and the port budgets hold at both corners.
 
 In mode shift, the scan clock of 5 ns must arrive on the same ``clk`` pin, so
 your clock mux sits outside the block. ``tck`` is a separate 40 ns clock,

@@ -723,7 +723,11 @@ virus_workload     the power workload, with all eight streams back to back,
                    payload complemented every beat, gap stress set, the
                    read-return bus toggling every bit and every channel
                    ready. It reports the interval at a partition's output
-                   and gives the activity for IR.
+                   and the window of its steady state (virus_start_ns and
+                   virus_end_ns), whose activity gives the power for IR.
+                   Each stream's payload is drawn so that its gap vector has
+                   a one in every byte, so every leaf of the gap reduction
+                   trees switches while the stress reads run.
 channels           channel patterns A, A, B and alternating, with random input
                    and output stalls, checked per channel
 config             reload with code B, a column-0 rewrite just before a
