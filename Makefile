@@ -165,15 +165,21 @@ check-floorplan: $(PART)/placed.odb $(TOP)/placed.odb
 	$(PYTHON) scripts/check_floorplan.py --level enc_top --def $(TOP)/placed.def
 
 # Sign-off command: function checks, mutants and early constraint checks
-bench:
+# SRAM timing views without their own power, for the sign-off command
+SRAM_VIEWS := $(foreach m,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,build/sram_views/$(m).lib)
+
+$(SRAM_VIEWS) &: scripts/sram_power_views.py
+	$(PYTHON) scripts/sram_power_views.py --out build/sram_views
+
+bench: $(SRAM_VIEWS)
 	signoff run signoff/enc_part.toml --only lock,design,bench --out build/signoff/enc_part-bench
 	signoff run signoff/enc_top.toml --only lock,design,bench --out build/signoff/enc_top-bench
 
-mutants:
+mutants: $(SRAM_VIEWS)
 	signoff run signoff/enc_part.toml --only mutants -j 4 --out build/signoff/enc_part-mutants
 	signoff run signoff/enc_top.toml --only mutants -j 4 --out build/signoff/enc_top-mutants
 
-early: $(PART)/placed.odb $(TOP)/placed.odb
+early: $(PART)/placed.odb $(TOP)/placed.odb $(SRAM_VIEWS)
 	signoff run signoff/enc_part.toml --early $(PART)/placed.def --out build/signoff/enc_part-early
 	signoff run signoff/enc_top.toml --early $(TOP)/placed.def --out build/signoff/enc_top-early
 
@@ -185,10 +191,10 @@ ci:
 
 # Whole sign-off of every level from a clean checkout, then the project's own
 # checks on the routed layout. The partition's run must pass before the top's.
-signoff-part: $(PART)/final.odb
+signoff-part: $(PART)/final.odb $(SRAM_VIEWS)
 	signoff run signoff/enc_part.toml -j 4 --out build/signoff/enc_part
 
-signoff-top: $(TOP)/final.odb $(PART_VIEWS) signoff-part
+signoff-top: $(TOP)/final.odb $(PART_VIEWS) $(SRAM_VIEWS) signoff-part
 	signoff run signoff/enc_top.toml -j 4 --out build/signoff/enc_top
 
 own-checks: final
@@ -200,6 +206,7 @@ signoff: handoff
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) ir-maps virus-activity || status=1; \
 	exit $$status
 
 clean:

@@ -37,17 +37,25 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
+# SRAMs: timing from the kit's views, power from the limits alone
+# The limits' macro_mw is added to each SRAM's own Liberty power, which
+# would count every SRAM twice against the requirements' 3 and 5 mW.
+# scripts/sram_power_views.py writes copies of the kit's views with their
+# power groups removed, the timing tables unchanged.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib = { SS = "build/sram_views/fakeram_256x64.lib", TT = "build/sram_views/fakeram_256x64.lib", FF = "build/sram_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+lib = { SS = "build/sram_views/fakeram7_64x256.lib", TT = "build/sram_views/fakeram7_64x256.lib", FF = "build/sram_views/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+lib = { SS = "build/sram_views/fakeram7_128x64.lib", TT = "build/sram_views/fakeram7_128x64.lib", FF = "build/sram_views/fakeram7_128x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

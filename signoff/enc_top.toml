@@ -84,18 +84,21 @@ lef = "build/enc_part/enc_part.lef"
 gds = "build/enc_part/final.gds"
 lib = { SS = "build/enc_part/enc_part_ss.lib", TT = "build/enc_part/enc_part_tt.lib", FF = "build/enc_part/enc_part_ff.lib" }
 
-# SRAMs inside the partition
+# SRAMs inside the partition, as in the partition's configuration
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib = { SS = "build/sram_views/fakeram_256x64.lib", TT = "build/sram_views/fakeram_256x64.lib", FF = "build/sram_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+lib = { SS = "build/sram_views/fakeram7_64x256.lib", TT = "build/sram_views/fakeram7_64x256.lib", FF = "build/sram_views/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+lib = { SS = "build/sram_views/fakeram7_128x64.lib", TT = "build/sram_views/fakeram7_128x64.lib", FF = "build/sram_views/fakeram7_128x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
