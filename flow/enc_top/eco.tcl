@@ -24,7 +24,12 @@ proc hold_misses {target} {
     if {![string is double -strict $hold] || $hold >= $target} {
       continue
     }
-    lappend misses [list $pin $hold [get_property $pin slack_max]]
+    # A pin with no setup check (a scan input in func) reads infinite slack.
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup > 1e6} {
+      set setup 1e6
+    }
+    lappend misses [list $pin $hold $setup]
   }
   return $misses
 }

@@ -17,11 +17,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The top may drop 2.0% of 0.7 V (14 mV) on each rail at 1.0 times the
 # virus power. A partition draws 76 mW (3.0 W/mm2), so a VDD bump, one in
 # each 100 x 50 um cell of the bump grid, carries about 21 mA.
-#   M8 and M9: 1.6 um straps every 5.4 um per net give 1.35 ohm a square
-#   per net. Spreading from a 16 um pad over the bump's cell costs
-#   I R / 2 pi times (ln(40 / 8) - 0.5), about 5 mV.
+#   M8 and M9: sign-off takes 0.4 ohm a square on M7 to M9. The bump
+#   columns of a net lie 100 um apart and M8 is the only layer that runs
+#   across them, so M8 sets the drop between columns. Straps under 0.5 um
+#   need only 0.04 um of spacing where wider ones need 0.5 to 1 um, so
+#   0.48 um straps at 1.04 um a pair cover 46% of M8 for each net
+#   (0.87 ohm a square) where 1.6 um straps every 5.4 um cover 30%
+#   (1.35 ohm a square). With the sign-off's own drop run on the layout
+#   of feb9ae2, that took VDD from 32.7 to 26.4 mV. M9 runs along the
+#   columns and stays at 1.6 um straps every 5.4 um, since dense M9 gained
+#   under 1 mV more.
 #   M7: 0.544 um straps on the partition pitch land on every partition M6
-#   pin. Fed by M8 every 5.4 um, a strap drops under 0.2 mV.
+#   pin. Fed by M8 every 1.04 um, a strap drops under 0.2 mV.
 #   V6: six cuts (8.2 ohm each) carry 0.3 mA where M7 meets an M6 pin.
 #   M5 and M6: the register slices in the spine and edge columns switch
 #   every cycle under the virus load and feed on M1 and M2 rails. At
@@ -34,7 +41,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $top_m7_strap_pitch -offset 1.35
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M8 -width 0.48 -spacing 0.04 -pitch 1.04 -offset 0.3
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 5.4 -offset 1.35
 
 # Join the layers

@@ -73,10 +73,11 @@ set route_hold_margin 10
 # Hold ECO on the routed layout
 # The ends left are port and read-return registers that miss hold by a
 # few ps at FF with 20 to 40 ps of setup at SS. An SLVT BUFx2 at a data
-# pin adds about 8 ps at FF for about 20 ps at SS, where an RVT one costs
-# 30 ps at SS.
-set eco_hold_target 3
+# pin adds about 8 ps at FF for about 30 ps at SS, wire included. Sign-off
+# read FF hold at these ports about 6 ps worse than this flow, and SS
+# setup about 6 ps better, so the target carries that difference.
+set eco_hold_target 12
 set eco_setup_margin 5
 set eco_buffer_cell BUFx2_ASAP7_75t_SL
 set eco_buffer_hold 8
-set eco_buffer_setup 20
+set eco_buffer_setup 30
