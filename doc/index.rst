@@ -14,3 +14,5 @@ are:
   and test the block.
 * Karaka-ENC design review, the failing cases found in the plan, their fixes
   and the runs that cover them.
+* Karaka-ENC IR drop maps, the static drop of each level at the virus
+  workload with its hot spots.
