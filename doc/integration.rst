@@ -87,11 +87,15 @@ Power and bumps
 
 The block has its own bumps on a 50 um grid over the whole die, VDD and VSS
 alternating by column. They are the only feed points of its grid, so every
-bump must be connected in the package. At the virus workload the block draws
-about 0.68 W, 0.97 A a rail, about 20 mA a bump. Its own static drop is
-signed off at 2.4% of 0.7 V at that load (3% at 1.25 times), shared between
-the partition and the top, and measured from the bumps. The drop ahead of
-the bumps, in the package and the chip's supply, is yours to budget.
+bump must be connected in the package. At the steady state of the virus
+workload the sign-off prices the block at about 0.6 W (eight partitions at
+59.5 mW and the top's own cells at about 121 mW), about 0.85 A a rail and
+14 mA a bump. Its own static drop is budgeted at 2.4% of 0.7 V at that load
+(3% at 1.25 times), 0.4% for the partition and 2.0% for the top, measured
+from the bumps. The partition meets its share (0.26%), but the top does not
+yet (2.81% on VDD), so plan for about 3.1% inside the block until the top's
+grid is reworked. The drop ahead of the bumps, in the package and the chip's
+supply, is yours to budget.
 
 Reset and test access
 =====================
