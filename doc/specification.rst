@@ -678,9 +678,11 @@ top         2.0%       14.0
 total       2.4%       16.8
 ==========  =========  ======
 
-Each share applies to each rail. The partition's power comes to about
+Each share applies to each rail. The partition's power was planned at about
 76 mW at virus load. Its SRAMs take 29 mW (3 mW for each 256x64 and the
 128x64, 5 mW for each 64x256, all active every cycle) and its cells the rest.
+Sign-off reads 59.5 mW over the workload's steady state, with the SRAMs at
+exactly these figures.
 That is about 3.3 W/mm2 over the partition and 109 mA per rail. Eight
 partitions and the top's cells, with the read-return bus toggling every bit,
 give about 0.68 W for the die.
@@ -691,7 +693,10 @@ are the places where the top's M7 straps land on those pins, not the whole
 pin.
 
 The top's grid has M7 straps across the partitions on every partition pin,
-dense M8 and M9 straps and multi-cut vias. Bumps lie on a 50 um grid over the
+dense M8 and M9 straps and multi-cut vias. M8 is laid as 0.48 um straps, a
+VDD and VSS pair every 1.04 um, because it is the only layer that carries
+current across a rail's bump columns and narrow straps need far less
+spacing than wide ones. M9 has 1.6 um straps every 5.4 um a net. Bumps lie on a 50 um grid over the
 whole die, VDD and VSS alternating by column, and they are the top's only
 feed points. Over 950 x 278 um the grid gives 19 columns by 5 rows, about 95
 bumps. At 1.0 times virus power each rail carries 0.97 A, about 20 mA for
