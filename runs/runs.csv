@@ -10,3 +10,12 @@ date,commit,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,re
 2026-12-25,feb9ae2,enc_part,release2 whole sign-off,final,37.9,0,9.1 FF,0,0,7605,52461,runs/signoff_first.rst
 2026-12-25,feb9ae2,enc_top,release2 routing stage,route,-13.4,-469.2,-28.2 FF,0,0,,51332,runs/signoff_first.rst
 2026-12-25,91808ef,both,CI from a clean clone,final,,,,,,,,runs/signoff_first.rst
+2026-12-26,feb9ae2,enc_top,port trials: balanced tree and constraints read after each extraction,route,5.9,0,-4.7 FF,0,0,,,runs/enc_top/port_clock_hold.rst
+2026-12-26,feb9ae2,enc_top,port trials: hold ECO at the data pins,eco,-0.8,-0.8,-4.7 FF,0,0,,,runs/enc_top/port_clock_hold.rst
+2026-12-26,feb9ae2,enc_top,upper-grid trials of the static drop,ir,,,,,,,,runs/enc_top/ir_grid.rst
+2026-12-26,7d2a199,enc_part,release5 whole sign-off,final,37.9,0,9.1 FF,0,0,7605,52461,runs/signoff_second.rst
+2026-12-26,7d2a199,enc_top,release5 whole sign-off (stopped before drc),final,4.9,0,-10.5 FF,0,0,,,runs/signoff_second.rst
+2026-12-26,6d06e5a,enc_part,release6 whole sign-off,final,37.9,0,9.1 FF,0,0,7605,52461,runs/signoff_second.rst
+2026-12-26,6d06e5a,enc_top,release6 routing and hold ECO,eco,21.6,0,12.1 FF,0,0,7125,48188,runs/signoff_second.rst
+2026-12-26,b38aec3,enc_top,release6 whole sign-off,final,24.2,0,9.8 FF,0,27428 (M4.W.3),7125,48188,runs/signoff_second.rst
+2026-12-26,b38aec3,both,CI from a clean clone,final,,,,,,,,runs/signoff_second.rst

@@ -10,8 +10,25 @@ enc_part,excepted_endpoints,0
 enc_part,exceptions,4
 enc_part,hold_slack_ns,0.009058
 enc_part,period_ns,0.68
-enc_part,power_mw,80.8255
+enc_part,power_mw,59.4631
 enc_part,setup_slack_ns,0.037872
 enc_part,synth_cells,44594
 enc_part,timed_endpoints,55611
 enc_part,wire_length_um,451916
+enc_top,bench_cycles_per_codeword,288
+enc_top,bench_parity_latency,92
+enc_top,bench_virus_end_ns,2138
+enc_top,bench_virus_start_ns,1357
+enc_top,cell_area_um2,7124.95
+enc_top,core_area_um2,276305
+enc_top,die_area_um2,279019
+enc_top,excepted_endpoints,19394
+enc_top,exceptions,24
+enc_top,hold_slack_ns,0.009813
+enc_top,max_delays_ns,6.04
+enc_top,period_ns,0.68
+enc_top,power_mw,596.771
+enc_top,setup_slack_ns,0.024157
+enc_top,synth_cells,30471
+enc_top,timed_endpoints,45018
+enc_top,wire_length_um,850950
