@@ -14,7 +14,7 @@ TOP := build/enc_top
 CORNERS := ss tt ff
 MODES := func shift bist
 
-.PHONY: all vectors model-test synth floorplan pdn place cts route final views \
+.PHONY: eco-source all vectors model-test synth floorplan pdn place cts route final views \
         handoff equivalence check-floorplan check-flow bench mutants early ci signoff pictures \
         signoff-part signoff-top own-checks clean
 
@@ -95,6 +95,34 @@ TOP_ECO_STAMP := $(call content_stamp,enc_top_eco,$(FLOW_COMMON) flow/enc_top/ec
 $(TOP)/eco.odb: $(TOP)/route.odb $(TOP_ECO_STAMP)
 	rm -f $(TOP)/eco_drc.rpt
 	LEVEL=enc_top BUILD=$(TOP) $(PNR_ROUTE) flow/enc_top/eco.tcl 2>&1 | tee $(TOP)/eco.log
+
+# Release 1.1: frame-error clear as an ECO on release 1.0's routed top
+# The patches apply to copies of the release's RTL, testbench and design
+# description under build/eco/frame_clear, which the ECO's synthesis,
+# equivalence and sign-off read. Nothing under rtl/ or tb/ changes.
+ECO := build/eco/frame_clear
+ECO_PATCHES := $(wildcard eco/frame_clear/rtl.patch eco/frame_clear/tb.patch eco/frame_clear/tb_mutants.patch)
+ECO_SOURCE_STAMP := $(call content_stamp,eco_source,$(RTL_FILES) tb/*.sv tb/models/*.sv designs/enc_top.json $(ECO_PATCHES))
+
+$(ECO)/source.done: $(ECO_SOURCE_STAMP)
+	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/designs
+	mkdir -p $(ECO)
+	cp -r rtl tb designs $(ECO)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -d $(ECO) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-source: $(ECO)/source.done
+
+# Synthesis of the patched top with the release's synthesis script, which the
+# netlist change is taken from and the ECO's equivalence checks read
+ECO_SYNTH_STAMP := $(call content_stamp,eco_synth,$(ECO_SOURCE_STAMP) constraints/enc_top/func.sdc tools/synth.tcl)
+
+$(ECO)/synth/1_synth.v: $(ECO)/source.done $(ECO_SYNTH_STAMP)
+	mkdir -p $(ECO)/synth
+	$(SYNTH_ECO_TOP) 2>&1 | tee $(ECO)/synth/synth.log
 
 # Partition views for the top, from the routed partition, one session a corner
 PART_VIEWS := $(PART)/enc_part.lef $(foreach c,$(CORNERS),$(PART)/enc_part_$(c).lib)

@@ -349,8 +349,10 @@ The partition's ``status_config_valid`` is the configuration-valid bit.
 ``status_discard`` is set when a codeword is dropped because
 configuration-valid was 0 and when a commit count does not match. It is
 cleared only by ``rst_n``. Each frame decoder keeps a sticky frame-error bit,
-set by any failed header check or count mismatch and cleared only by
-``rst_n``. All of these are read through the TAP register STATUS.
+set by any failed header check or count mismatch. In release 1.0 it is
+cleared only by ``rst_n``. From release 1.1 the host can also clear chosen
+streams' bits through the TAP instruction FRAME_CLEAR. All of these are read
+through the TAP register STATUS.
 
 Test access port
 ================
@@ -366,10 +368,12 @@ Instruction    Code            Register length  Register
 IDCODE         4'b0001         32               device identification, read only
 BIST_CONTROL   4'b0010         2                BIST request and gap-read stress
 STATUS         4'b0011         36               BIST, frame and configuration status
+FRAME_CLEAR    4'b0100         9                frame-error clear, from release 1.1
 BYPASS         4'b1111         1                bypass, captures 0
 =============  ==============  ===============  ======================================
 
-Every other code also selects BYPASS.
+Every other code also selects BYPASS. Release 1.0 has no FRAME_CLEAR and
+reads 4'b0100 as BYPASS.
 
 IDCODE
 ------
@@ -437,6 +441,75 @@ taken with done. Because the bits cross separately, one capture taken while
 they change can mix old and new values. Read STATUS again after the read that
 first shows done at 1, and take the fail bits from that second read.
 
+FRAME_CLEAR
+-----------
+
+FRAME_CLEAR is added in release 1.1. It clears the frame-error bits of the
+streams that you name, without a reset and without disturbing traffic.
+
+=====  =============  ============================  ============================
+Bit    Name           Capture-DR                    Update-DR
+=====  =============  ============================  ============================
+7:0    streams        frame-error bits of streams   clear mask, stream k in
+                      7 to 0, as STATUS bits 19:12  bit k
+                      show them
+8      clear pending  1 from the Update-DR that     ignored
+                      starts a clear until the
+                      handshake has ended
+=====  =============  ============================  ============================
+
+A clear is used as follows:
+
+1. Capture FRAME_CLEAR and check that bit 8 is 0.
+2. Shift in the mask with bit 8 at 0 and pass Update-DR. With pending at 0 and
+   at least one mask bit at 1, Update-DR holds the mask and raises pending.
+   An Update-DR while pending is 1, or with an all-zero mask, changes nothing.
+3. Capture FRAME_CLEAR again until bit 8 reads 0. From that capture on, the
+   named streams' bits 7:0 and STATUS bits 19:12 show the clear, unless a
+   later frame has set a bit again.
+
+The mask is held in the ``tck`` domain and is not reset by ``trst_n``. The
+request crosses to the clk domain as a level with a four-phase handshake,
+beside the BIST request at the east edge:
+
+========  =================================================================
+Phase     Action
+========  =================================================================
+request   Update-DR raises the request. The clk side sees its synchronized
+          rising edge, takes the mask in that cycle and sends one clear to
+          every named stream's frame decoder, through four pipeline stages.
+return    The clk side raises the acknowledgement 12 clk cycles after it
+          took the mask, three cycles after the cleared bits have come back
+          through the status return to the east edge.
+release   The TCK side sees the synchronized acknowledgement, withdraws the
+          request on the falling edge of ``tck``, and the clk side lowers
+          the acknowledgement when it sees the request at 0.
+end       Pending falls when the acknowledgement has fallen and crossed
+          back, so every new request gives the clk side a new rising edge.
+========  =================================================================
+
+Pending reads 0 about four ``tck`` cycles after the Update-DR, so wait a
+few cycles in Run-Test/Idle before the capture.
+
+The outcome at the ports is stated at the host's read of pending:
+
+* An error in a frame whose header is accepted on ``in<k>_`` after the
+  capture that reads pending at 0 is kept, and shows in the next capture of
+  STATUS or FRAME_CLEAR that follows its way through the decoder and the
+  status return.
+* For a frame whose header is accepted between the Update-DR and that
+  capture, whether its error survives the clear is free.
+* A stream whose bit is 0 in the mask keeps its error bit.
+* Clearing a stream with no error leaves its bit at 0.
+
+Inside the decoder, a set and a clear in the same clk cycle leave the bit
+at 1. This rule is not visible at the ports, because the cycle in which the
+clear arrives moves with clock latency and the ingest stages, and it is
+checked by an assertion in the decoder.
+
+The BIST request and a clear are independent. Either can be outstanding
+while the other is written, served or withdrawn.
+
 Resets
 ======
 
@@ -472,8 +545,37 @@ BIST_CONTROL, which withdraws a request that has not been served and turns
 the gap stress off. A running March finishes, and its result stays readable.
 Codeword traffic is not affected. A ``trst_n`` never starts a March.
 
+From release 1.1, ``rst_n`` alone clears every frame-error bit, as before,
+and also ends the FRAME_CLEAR handshake without issuing a clear:
+
+* A clear on its way through the pipeline stages when ``rst_n`` falls is
+  dropped, and no clear reaches a decoder after ``rst_n`` rises, so a new
+  error after the reset is kept.
+* If the request is still at 1 when the clk side leaves reset (written
+  before or during the reset, or not yet withdrawn), the clk side raises the
+  acknowledgement without issuing a clear. The TCK side withdraws the
+  request and pending falls as in normal operation.
+* An acknowledgement at 1 falls with the reset, and the handshake then ends
+  the same way.
+
+From release 1.1, ``trst_n`` alone withdraws the clear request and resets the
+TCK copy of the acknowledgement, so pending reads 0 after it. The mask is not
+reset and is stable whenever the clk side can sample it. A clear is then
+issued with the whole mask or not at all:
+
+* If the clk side had not yet seen the request rise, the request may or may
+  not be seen, and a clear that is issued carries the whole mask.
+* If it had seen it, the clear completes with the whole mask, and the clk
+  side returns to idle without raising the acknowledgement.
+* If the acknowledgement was at 1, it falls once the clk side sees the
+  request at 0.
+
+Every one of these ends within 40 clk cycles of ``trst_n`` falling, well
+inside its minimum length of two ``tck`` cycles, so a clear never meets a
+frame that the host sends after reading pending at 0.
+
 Both resets together leave the block idle, with no March running and none
-pending.
+pending, and no clear pending.
 
 Shared resources
 ================
@@ -538,3 +640,16 @@ resource, and what you will observe.
        changing in one capture is free (see STATUS).
    * - BIST request, ``rst_n``, ``trst_n``
      - See Resets. A request is served at most once and never by a reset alone.
+   * - frame-error clear and a new error on one stream (release 1.1)
+     - An error in a frame accepted after the host reads pending at 0 is
+       kept. For a frame accepted between the Update-DR and that read the
+       outcome is free. Inside the decoder a set wins over a clear in the
+       same cycle.
+   * - two FRAME_CLEAR writes (release 1.1)
+     - A write while pending is 1 is ignored, mask included. Read bit 8
+       first, as you read served before a BIST request.
+   * - frame-error clear, BIST request (release 1.1)
+     - Independent. Neither handshake waits for the other.
+   * - frame-error clear, ``rst_n``, ``trst_n`` (release 1.1)
+     - See Resets. After ``rst_n`` the handshake ends without a clear. After
+       ``trst_n`` the clear is issued with the whole mask or not at all.
