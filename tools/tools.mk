@@ -53,3 +53,8 @@ endef
 define EQUIVALENCE_BAD_PART
 $(EQUIVALENCE) --layout --self-test enc_part build/enc_part/final.v
 endef
+
+# Patched top of the frame-error clear ECO, from its copy of the RTL
+define SYNTH_ECO_TOP
+gatesyn $(SYNTH_SCRIPT) enc_top $(ECO)/synth $(SYNTH_THREADS) $(addprefix $(ECO)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO)/designs/enc_top.json"))["files"]))'))
+endef
