@@ -25,11 +25,24 @@ PROPERTIES = [
 PAIRS = {
     "intake_reset_pair": ("tests/cases/mutant_part_91.patch", "rtl/part/enc_intake.sv",
                           "tests/formal/intake_reset_pair.sv"),
+    "tag_queue_count": ("tests/cases/mutant_part_2.patch", "rtl/part/enc_tag_queue.sv",
+                        "tests/formal/tag_queue_pair.sv"),
+    "tag_queue_full": ("tests/cases/mutant_top_90.patch", "rtl/part/enc_tag_queue.sv",
+                       "tests/formal/tag_queue_pair.sv"),
+    "tag_queue_drain": ("tests/cases/mutant_top_7.patch", "rtl/part/enc_tag_queue.sv",
+                        "tests/formal/tag_queue_drain.sv"),
+    "output_entry_pair": ("tests/cases/mutant_part_19.patch", "rtl/part/enc_output.sv",
+                          "tests/formal/output_entry_pair.sv"),
 }
 
-# A mutation that the bench kills, which the pair proof must reject
-SELF_TEST = ("tests/cases/mutant_part_bad.patch", "rtl/part/enc_intake.sv",
-             "tests/formal/intake_reset_pair.sv")
+# Pairs that must find a counterexample: a mutation that the bench kills,
+# and the tag queue with one codeword more in flight than the harness allows
+SELF_TESTS = {
+    "self_test": ("tests/cases/mutant_part_bad.patch", "rtl/part/enc_intake.sv",
+                  "tests/formal/intake_reset_pair.sv"),
+    "self_test_in_flight": ("tests/cases/mutant_part_2.patch", "rtl/part/enc_tag_queue.sv",
+                            "tests/formal/tag_queue_pair.sv", {"IN_FLIGHT": 4}),
+}
 
 # Each proof gets this long, and a time-out counts as not proved
 TIME_LIMIT_S = 1200
@@ -57,7 +70,7 @@ def prove_property(sby, task, out):
     return code == 0, log
 
 
-def prove_pair(name, patch, module_file, harness, out):
+def prove_pair(name, patch, module_file, harness, out, parameters=None):
     """Prove the harness's properties over the original module and a patched copy."""
     work = (ROOT / out / name).resolve()
     shutil.rmtree(work, ignore_errors=True)
@@ -72,7 +85,9 @@ def prove_pair(name, patch, module_file, harness, out):
         f"rename {module} {module}_mutant\n"
         f"read_slang --top {module} {pathlib.Path(module_file).name}\n"
         f"read_verilog -sv -formal {pathlib.Path(harness).name}\n"
-        f"prep -top {pathlib.Path(harness).stem}\n"
+        + "".join(f"chparam -set {key} {value} {pathlib.Path(harness).stem}\n"
+                  for key, value in (parameters or {}).items())
+        + f"prep -top {pathlib.Path(harness).stem}\n"
         "flatten\nsetundef -zero -init\n\n[files]\n"
         f"mutant.sv {work / 'mutant' / module_file}\n"
         f"{ROOT / module_file}\n{ROOT / harness}\n")
@@ -85,17 +100,20 @@ def main():
     parser.add_argument("proofs", nargs="*", help="tasks or pairs to run, all by default")
     parser.add_argument("--out", default="build/formal")
     parser.add_argument("--self-test", action="store_true",
-                        help="pass only if the pair proof rejects a mutant that the bench kills")
+                        help="pass only if every pair proof that must fail finds its counterexample")
     args = parser.parse_args()
 
-    # Show that the pair proof fails on a mutation that changes a port
+    # Show that each pair proof fails where it must
     if args.self_test:
-        print("prove_mutants: self-test on tests/cases/mutant_part_bad.patch", flush=True)
-        proved, log = prove_pair("self_test", *SELF_TEST, args.out)
-        rejected = not proved and "failed assertion" in log.read_text()
-        print(f"prove_mutants: self-test {'PASS, a counterexample' if rejected else 'FAIL, no counterexample'}"
-              f" ({log})")
-        sys.exit(0 if rejected else 1)
+        rejected_all = True
+        for name, (patch, module_file, harness, *parameters) in SELF_TESTS.items():
+            print(f"prove_mutants: {name} on {patch}", flush=True)
+            proved, log = prove_pair(name, patch, module_file, harness, args.out, *parameters)
+            rejected = not proved and "failed assertion" in log.read_text()
+            print(f"prove_mutants: {name} {'PASS, a counterexample' if rejected else 'FAIL, no counterexample'}"
+                  f" ({log})", flush=True)
+            rejected_all = rejected_all and rejected
+        sys.exit(0 if rejected_all else 1)
 
     failed = []
     jobs = [(task, lambda s=sby, t=task: prove_property(s, t, args.out)) for sby, task in PROPERTIES]
