@@ -14,7 +14,7 @@ TOP := build/enc_top
 CORNERS := ss tt ff
 MODES := func shift bist
 
-.PHONY: eco-source all vectors model-test synth floorplan pdn place cts route final views \
+.PHONY: eco-source eco-layout all vectors model-test synth floorplan pdn place cts route final views \
         handoff equivalence check-floorplan check-flow bench mutants early ci signoff pictures \
         signoff-part signoff-top own-checks clean
 
@@ -123,6 +123,45 @@ ECO_SYNTH_STAMP := $(call content_stamp,eco_synth,$(ECO_SOURCE_STAMP) constraint
 $(ECO)/synth/1_synth.v: $(ECO)/source.done $(ECO_SYNTH_STAMP)
 	mkdir -p $(ECO)/synth
 	$(SYNTH_ECO_TOP) 2>&1 | tee $(ECO)/synth/synth.log
+
+# Layout change on release 1.0's routed top, a database after each step:
+# the netlist change taken from the two syntheses, placement with clocks
+# and scan, incremental routing, repair of the new logic, and the finish
+ECO_LAYOUT := $(ECO)/layout
+ECO_FLOW := flow/enc_top/frame_clear
+ECO_FLOW_FILES := $(FLOW_COMMON) $(LEVEL_FILES_enc_top) $(ECO_FLOW)/procs.tcl
+ECO_PNR = LEVEL=enc_top BUILD=$(ECO_LAYOUT)
+CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef
+CELL_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_*.lib*
+ECO_STAMP_change := $(call content_stamp,eco_change,$(ECO_FLOW)/netlist_change.py)
+ECO_STAMP_netlist := $(call content_stamp,eco_netlist,$(ECO_FLOW_FILES) $(ECO_FLOW)/netlist.tcl)
+ECO_STAMP_place := $(call content_stamp,eco_place,$(ECO_FLOW_FILES) $(ECO_FLOW)/place.tcl)
+ECO_STAMP_route := $(call content_stamp,eco_route,$(ECO_FLOW_FILES) $(ECO_FLOW)/route.tcl constraints/enc_top/*.sdc)
+ECO_STAMP_repair := $(call content_stamp,eco_repair,$(ECO_FLOW_FILES) $(ECO_FLOW)/repair.tcl constraints/enc_top/*.sdc)
+ECO_STAMP_finish := $(call content_stamp,eco_finish,$(ECO_FLOW_FILES) $(ECO_FLOW)/finish.tcl flow/enc_top/finish.tcl)
+
+$(ECO_LAYOUT)/change.tcl: $(ECO)/synth/1_synth.v $(TOP)/1_synth.v $(TOP)/final.odb $(PART_VIEWS) $(ECO_STAMP_change)
+	mkdir -p $(ECO_LAYOUT)
+	$(PYTHON) $(ECO_FLOW)/netlist_change.py --old $(TOP)/1_synth.v --new $(ECO)/synth/1_synth.v \
+	  --layout $(TOP)/final.v --lef $(CELL_LEFS) $(PART)/enc_part.lef --liberty $(CELL_LIBERTY) \
+	  --out $@ 2>&1 | tee $(ECO_LAYOUT)/change.log
+
+$(ECO_LAYOUT)/eco_netlist.odb: $(ECO_LAYOUT)/change.tcl $(ECO_STAMP_netlist)
+	$(ECO_PNR) $(PNR) $(ECO_FLOW)/netlist.tcl 2>&1 | tee $(ECO_LAYOUT)/netlist.log
+
+$(ECO_LAYOUT)/eco_placed.odb: $(ECO_LAYOUT)/eco_netlist.odb $(ECO_STAMP_place)
+	$(ECO_PNR) $(PNR) $(ECO_FLOW)/place.tcl 2>&1 | tee $(ECO_LAYOUT)/place.log
+
+$(ECO_LAYOUT)/eco_routed.odb: $(ECO_LAYOUT)/eco_placed.odb $(ECO_STAMP_route)
+	$(ECO_PNR) $(PNR_ROUTE) $(ECO_FLOW)/route.tcl 2>&1 | tee $(ECO_LAYOUT)/route.log
+
+$(ECO_LAYOUT)/eco_repaired.odb: $(ECO_LAYOUT)/eco_routed.odb $(ECO_STAMP_repair)
+	$(ECO_PNR) $(PNR_ROUTE) $(ECO_FLOW)/repair.tcl 2>&1 | tee $(ECO_LAYOUT)/repair.log
+
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/eco_repaired.odb $(ECO_STAMP_finish)
+	$(ECO_PNR) $(PNR) $(ECO_FLOW)/finish.tcl 2>&1 | tee $(ECO_LAYOUT)/finish.log
+
+eco-layout: $(ECO_LAYOUT)/final.odb
 
 # Partition views for the top, from the routed partition, one session a corner
 PART_VIEWS := $(PART)/enc_part.lef $(foreach c,$(CORNERS),$(PART)/enc_part_$(c).lib)

@@ -1,3 +1,13 @@
+--- a/designs/enc_top.json
++++ b/designs/enc_top.json
+@@ -22,6 +22,7 @@
+     "rtl/part/enc_tag_queue.sv",
+     "rtl/part/enc_part.sv",
+     "rtl/top/enc_bist_sequencer.sv",
++    "rtl/top/enc_frame_clear.sv",
+     "rtl/top/enc_frame_decoder.sv",
+     "rtl/top/enc_header_check.sv",
+     "rtl/top/enc_ingest.sv",
 --- a/rtl/top/enc_frame_clear.sv
 +++ b/rtl/top/enc_frame_clear.sv
 @@ -0,0 +1,91 @@
@@ -260,7 +270,7 @@
        .frame_error  (frame_error[k])
      );
    end
-@@ -445,16 +456,53 @@
+@@ -445,16 +456,51 @@
    );
  
    enc_tap u_tap (
@@ -293,8 +303,8 @@
 +    .tck_mask    (tck_clear_mask),
 +    .acknowledge (clear_acknowledge),
 +    .clear       (clear_east)
-   );
- 
++  );
++
 +  enc_sync #(
 +    .WIDTH(1)
 +  ) u_clear_acknowledge_sync (
@@ -302,18 +312,16 @@
 +    .rst_n (trst_n),
 +    .d     (clear_acknowledge),
 +    .q     (tck_clear_acknowledge)
-+  );
-+
-+  // Carry each stream's clear west along the spine, through the same number of stages to every decoder
+   );
+ 
++  // Carry each stream's clear along the spine, through the same number of stages to every decoder. The
++  // stages have no reset. The clear register ahead of them is held at 0 in reset, so they empty within
++  // four cycles, far inside the shortest rst_n, and a long reset net along the spine is avoided.
 +  for (genvar k = 0; k < 8; k++) begin : g_clear
 +    logic [CLEAR_STAGES-1:0] stage;
 +
 +    always_ff @(posedge clk) begin
-+      if (!rst_region_n[k]) begin
-+        stage <= '0;
-+      end else begin
-+        stage <= {stage[CLEAR_STAGES-2:0], clear_east[k]};
-+      end
++      stage <= {stage[CLEAR_STAGES-2:0], clear_east[k]};
 +    end
 +
 +    assign frame_clear[k] = stage[CLEAR_STAGES-1];
@@ -322,13 +330,3 @@
    // Pass the read-return bus through
    enc_read_return u_read_return (
      .clk       (clk),
---- a/designs/enc_top.json
-+++ b/designs/enc_top.json
-@@ -22,6 +22,7 @@
-     "rtl/part/enc_tag_queue.sv",
-     "rtl/part/enc_part.sv",
-     "rtl/top/enc_bist_sequencer.sv",
-+    "rtl/top/enc_frame_clear.sv",
-     "rtl/top/enc_frame_decoder.sv",
-     "rtl/top/enc_header_check.sv",
-     "rtl/top/enc_ingest.sv",
