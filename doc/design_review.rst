@@ -256,3 +256,79 @@ plan alone. Cases 19 to 25 are its findings.
      - Stated so in the specification's power section.
      - the record of how the check draws a partition's current
        (``runs/enc_top/ir_partition_current.rst``)
+
+Review of the frame-error clear
+===============================
+
+The plan's frame-error clear for release 1.1, a functional ECO on the
+released top, was reviewed by one review from the requirements, the plan and
+the released interface document and RTL. Cases 26 to 30 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 35 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 26
+     - ``trst_n`` could leave part of the clear mask. With mask 0x81, a
+       ``trst_n`` falling 1.2 ns after Update-DR reaches the mask flops at
+       different times (the port is bounded to 4 ns), while the clk side
+       takes the mask about 1.7 ns after the request, so the clear takes
+       0x80 and clears stream 7 alone. RTL simulation resets all bits at
+       once and shows nothing.
+     - serious
+     - The mask has no reset and loads only at an Update-DR with pending at
+       0, so it is stable whenever clk takes it. ``trst_n`` withdraws only
+       the request, and a clear is issued with the whole mask or not at
+       all.
+     - the testbench's ``trst_n`` cases at each phase of the handshake over
+       every mask bit, and the mask listed as a qualified crossing
+   * - 27
+     - Pending could fall before STATUS showed the clear. The
+       acknowledgement rose one cycle after the strobe, while the cleared
+       bit needs about eight more cycles through the link and the status
+       return, so a read just after pending fell could report an error that
+       never came.
+     - serious
+     - The acknowledgement rises 12 cycles after the mask is taken, three
+       cycles after the cleared bits are back at ``status_east``, and
+       pending falls only after the acknowledgement has fallen and crossed
+       back.
+     - the testbench case that reads FRAME_CLEAR and STATUS in the first
+       ``tck`` cycles after pending falls, over a sweep of ``tck`` phase
+       against clk
+   * - 28
+     - The priority between a set and a clear was stated at the cycle in
+       which the clear reaches the decoder, which clock latency, the ingest
+       stages and skid occupancy move, so one test could pass on RTL and
+       fail on a netlist.
+     - serious
+     - The outcome is stated at the ports: an error in a frame accepted
+       after pending reads 0 is kept, and for one accepted between the
+       Update-DR and that read it is free. The cycle rule (a set wins) is an
+       assertion in the decoder.
+     - the decoder's assertion, and the port-level case on RTL and on the
+       routed ECO netlist
+   * - 29
+     - The size left out the spine pipeline. Decoder 0 lies about 850 um
+       from the east edge, so the eight clear bits need at least four
+       stages, 32 registers, and the ECO adds some 200 to 250 cells, not
+       100.
+     - minor
+     - Four clear stages a stream. The ECO's cell targets are set from the
+       count of the change.
+     - the ECO's goals in its sign-off configuration (cells added, removed,
+       resized, moved, nets rerouted)
+   * - 30
+     - The ``tck`` flops cannot follow the clk flops' leaf and chain step.
+       Their nearest leaf can be a clk leaf, they take ``trst_n``
+       asynchronously, for which the kit has no scan flop, and the TAP is
+       kept off every chain.
+     - minor
+     - The ``tck`` flops go on the ``tck`` tree and stay off the chains. The
+       leaf and chain step applies to the clk flops only.
+     - the ECO's clocks check and the scan shift check through every chain

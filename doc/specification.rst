@@ -749,6 +749,146 @@ vias and spreading of the clock buffers, never by lowering the workload's
 activity. Straps over the MAC take the M5 and M6 tracks that its buses need,
 so they are added only where the IR map asks for them.
 
+Release 1.1: frame-error clear
+==============================
+
+Release 1.1 adds the TAP instruction FRAME_CLEAR, which clears chosen
+streams' frame-error bits without a reset. The interface document gives its
+register, handshake and outcomes. It is made as a functional ECO on release
+1.0's routed top, and the partition is not touched.
+
+Design
+------
+
+=======================  ====================================================
+Part                     Function
+=======================  ====================================================
+TAP                      FRAME_CLEAR (4'b0100) with a 9-bit data register, a
+                         clear request and an 8-bit mask. The request and
+                         mask load on the falling edge of ``tck`` in
+                         Update-DR. The mask has no reset.
+acknowledgement          two-flop synchronizer on ``tck`` beside the status
+synchronizer             synchronizer, reset by ``trst_n``
+clear control            ``u_frame_clear`` on clk: a two-flop synchronizer of
+                         the request without reset, a four-state handshake
+                         (resume, idle, wait, done), a 4-bit count and the
+                         8-bit clear register, which takes the mask in the
+                         cycle after the synchronized request rises
+clear stages             four registers a stream from the clear register to
+                         the stream's frame decoder, without reset
+frame decoder            a clear input that takes the error bit down, unless
+                         a set in the same cycle keeps it
+=======================  ====================================================
+
+The clear takes five clk cycles to reach every decoder (the clear register and
+four stages), the decoder one more, and the cleared bit four more to reach
+``status_east`` through the partition link and the status return. The count
+is loaded with 11, so the acknowledgement rises 12 cycles after the mask is
+taken, three cycles after the cleared bits are back. The acknowledgement
+therefore never leads the status it stands for, and pending cannot fall
+before STATUS shows the clear. Decoder 0 lies about 850 um from the clear
+control at the TAP, and the release spaces spine stages about 250 um apart,
+so four stages carry the clear to every decoder in the same number of cycles.
+
+The clear stages have no reset. In reset the clear register is held at 0, so
+the stages empty within four cycles and no clear reaches a decoder after
+``rst_n`` rises. A reset on each stage would take a region's reset net
+along the spine for no gain. The clear control's handshake state resets with
+the BIST sequencer's reset. In its resume state it answers a request that is
+still high with the acknowledgement and no clear.
+
+Resets
+------
+
+The clear path adds two items to the ``rst_n`` table, both inside the
+common window: the clear register and the four stages empty in 5 cycles, and
+the request synchronizer (without reset) carries the true level into the
+resume state. 16 cycles still cover the 14 required.
+
+After ``trst_n`` the clk side finishes a clear that it has taken within 12
+cycles and lowers its acknowledgement within 3 cycles of seeing the request
+at 0, about 17 clk cycles (12 ns) in all, well inside the 2 ``tck`` cycles
+(80 ns) of ``trst_n``'s minimum length.
+
+Crossings
+---------
+
+=========================  =================  ===================================
+Signal                     Scheme             Why it is safe
+=========================  =================  ===================================
+``u_tap.clear_request``    synchronizer       a level of a four-phase handshake
+``u_frame_clear.``         synchronizer       a level, falls only after the
+``acknowledge``                               request has fallen
+``u_tap.clear_mask``       qualified by the   loads only with pending at 0, so it
+                           request's          is stable whenever the request's
+                           synchronizer       synchronized edge lets clk take it
+=========================  =================  ===================================
+
+The constraints are release 1.0's. The clk to ``tck`` bounds of one clk
+period cover the new crossings as they cover the BIST request.
+
+ECO method
+----------
+
+Release 1.0's RTL, testbench, constraints and layout scripts stay as they
+are, so that make rebuilds its databases. The RTL and testbench changes are
+patches that make applies to copies, and the patched top is synthesized with
+the release's synthesis script. A script compares the release and patched
+syntheses by simulating every register, macro and port input under the same
+random values of their cones' leaves. Pins whose cones differ are rejoined to
+copies of the patched cones, built from the release's own nets wherever a net
+with the same function exists, and the gates that fed only the old cones are
+removed. The layout stages then run on the routed release top, a database
+after each:
+
+================  ===========================================================
+Stage             Action
+================  ===========================================================
+netlist           new cells and nets, rejoined pins, old cones removed, the
+                  new cells spread between what they join; a release net
+                  that feeds three or more new cells, or feeds one more
+                  than 40 um away, gets a buffer at its driver for its new
+                  loads
+place             legalization of the new cells alone with every release
+                  cell locked; each new clk flop on the nearest clk leaf
+                  that clocks top flops (leaves of the partitions and SRAMs
+                  run early by design), each new ``tck`` flop on the nearest
+                  ``tck`` leaf; each new clk flop into the chain ahead of the
+                  nearest release flop, the synchronizer's stages together
+route             incremental global route and detailed route of every new
+                  net and every release net whose pins changed
+repair            slew, capacitance and setup of the new nets with every
+                  release cell and net held, then delay cells on new-logic
+                  pins under 12 ps of hold
+finish            fill, DEF, netlist, parasitics and GDS as in release 1.0
+================  ===========================================================
+
+The ``tck`` flops stay off the chains, as the TAP is.
+
+ECO targets
+-----------
+
+The targets below were set from the count of the change before the ECO's
+first sign-off run. They join the release's targets, which hold unchanged.
+
+===============  ======  ====================================================
+Figure           Target  Derivation
+===============  ======  ====================================================
+cells added      400     60 registers (11 on ``tck``, 17 clk registers of the
+                         clear control, 32 clear stages), about 240 gates of
+                         the FRAME_CLEAR capture, shift and decode, the
+                         handshake and the decoders' clear terms, about 30
+                         buffers for release nets' new loads and about 40
+                         repeaters on the stage hops of up to 120 um
+cells removed    60      the old cones of the nine capture bits and the eight
+                         frame-error bits
+cells resized    0       every release cell is held during the repairs
+cells moved      0       every release cell is locked during legalization
+nets rerouted    1000    about 360 new nets, about 300 release nets whose
+                         pins change (clock leaves, scan hops, split nets,
+                         swept cones) and the router's neighbours
+===============  ======  ====================================================
+
 Verification
 ============
 
