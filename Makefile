@@ -14,7 +14,8 @@ TOP := build/enc_top
 CORNERS := ss tt ff
 MODES := func shift bist
 
-.PHONY: eco-source eco-layout all vectors model-test synth floorplan pdn place cts route final views \
+.PHONY: eco-source eco-layout bench-eco mutants-eco equivalence-eco check-flow-eco signoff-eco \
+        own-checks-eco all vectors model-test synth floorplan pdn place cts route final views \
         handoff equivalence check-floorplan check-flow bench mutants early ci signoff pictures \
         signoff-part signoff-top own-checks clean
 
@@ -277,11 +278,28 @@ early: $(PART)/placed.odb $(TOP)/placed.odb $(SRAM_VIEWS)
 	signoff run signoff/enc_part.toml --early $(PART)/placed.def --out build/signoff/enc_part-early
 	signoff run signoff/enc_top.toml --early $(TOP)/placed.def --out build/signoff/enc_top-early
 
+# Function checks of the ECO's configuration, on the patched RTL and bench
+bench-eco: $(SRAM_VIEWS) $(ECO)/source.done
+	signoff run signoff/enc_top_frame_clear.toml --only lock,design,bench,coverage --out build/signoff/enc_top_frame_clear-bench
+
+mutants-eco: $(SRAM_VIEWS) $(ECO)/source.done
+	signoff run signoff/enc_top_frame_clear.toml --only mutants -j 4 --out build/signoff/enc_top_frame_clear-mutants
+
+# The ECO's routed netlist against the patched RTL, and its router
+# violations and slack against the open items
+equivalence-eco: $(ECO_LAYOUT)/final.odb
+	$(EQUIVALENCE_ECO)
+
+check-flow-eco: $(ECO_LAYOUT)/final.odb
+	$(PYTHON) scripts/check_flow.py enc_top_frame_clear=$(ECO_LAYOUT)/repair.log
+
 # Continuous integration: the checks that every landing must pass
 ci:
 	$(MAKE) model-test
 	$(MAKE) -j3 bench mutants final
 	$(MAKE) check-floorplan check-flow early equivalence prove-mutants
+	$(MAKE) -j3 bench-eco mutants-eco eco-layout
+	$(MAKE) check-flow-eco equivalence-eco
 
 # Whole sign-off of every level from a clean checkout, then the project's own
 # checks on the routed layout. The partition's run must pass before the top's.
@@ -293,20 +311,46 @@ SIGNOFF_FLAGS ?=
 signoff-part: $(PART)/final.odb $(PART)/enc_part.feeds.toml $(SRAM_VIEWS)
 	signoff run signoff/enc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/enc_part
 
-signoff-top: $(TOP)/final.odb $(PART_VIEWS) $(SRAM_VIEWS) signoff-part
+# The top's levels check reads the partition's run, which make signoff runs
+# first. signoff-top does not start it again.
+signoff-top: $(TOP)/final.odb $(PART_VIEWS) $(SRAM_VIEWS)
 	signoff run signoff/enc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/enc_top
+
+signoff-eco: $(ECO_LAYOUT)/final.odb $(ECO)/synth/1_synth.v $(PART_VIEWS) $(SRAM_VIEWS)
+	signoff run signoff/enc_top_frame_clear.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_ECO)
 
 own-checks: final
 	$(MAKE) check-reset-x check-reset-x-netlist
 	$(MAKE) CHECK_STAGE=final check-slvt check-scan-shift check-skew check-flat-timing
 	$(MAKE) check-bist-gates check-landings
 
-signoff: handoff
+# The same checks on the ECO'd top, with the released partition
+SIGNOFF_OUT_ECO := build/signoff/enc_top_frame_clear
+ECO_CHECKS := build/checks/eco
+
+own-checks-eco: eco-layout
+	$(MAKE) CHECK_STAGE=final $(CHECK_NETLISTS)/enc_part_final.v
+	$(PYTHON) scripts/check_reset_x.py --level enc_top --rtl-root $(ECO) --simulator '$(CHECK_SIMULATOR)'
+	$(PYTHON) scripts/check_reset_x.py --level enc_top --netlist $(ECO)/synth/1_synth.v \
+	  --part-netlist $(PART_RESET_NETLIST) --simulator '$(CHECK_SIMULATOR)'
+	$(PYTHON) scripts/check_slvt.py $(ECO_LAYOUT)/final.def
+	$(PYTHON) scripts/check_scan_shift.py --level enc_top --netlist $(ECO_LAYOUT)/final.v \
+	  --part-netlist $(CHECK_NETLISTS)/enc_part_final.v --stitch-log $(ECO_LAYOUT)/place.log --simulator '$(CHECK_SIMULATOR)'
+	$(PYTHON) scripts/check_timing.py --sessions flat --stage final --part-netlist $(CHECK_NETLISTS)/enc_part_final.v \
+	  --top-netlist $(ECO_LAYOUT)/final.v --part-spef $(CHECK_NETLISTS)/enc_part_final.spef \
+	  --top-spef $(ECO_LAYOUT)/final.spef --pnr '$(PNR)'
+	$(MAKE) check-bist-gates BIST_TOP_NETLIST=$(ECO_LAYOUT)/final.v
+	$(MAKE) check-landings TOP_FINAL_DEF=$(ECO_LAYOUT)/final.def
+
+signoff: handoff eco-layout
 	status=0; \
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) ir-maps virus-activity landing-ir handoff-timing check-sram-markers || status=1; \
+	$(MAKE) landing-ir-eco check-sram-markers-eco || status=1; \
 	exit $$status
 
 clean:

@@ -67,8 +67,8 @@ def cell_models():
     return target
 
 
-def design_files(level, root=ROOT):
-    path = ROOT / "designs" / f"{level}.json"
+def design_files(level, root=ROOT, described=None):
+    path = (described or root) / "designs" / f"{level}.json"
     if not path.exists():
         raise CheckError(f"missing {path}")
     files = json.loads(path.read_text()).get("files")
@@ -150,9 +150,10 @@ def run_level(level, source_files, label, simulator, time_limit):
     return found["misses"]
 
 
-def level_sources(level, netlist, part_netlist):
+def level_sources(level, netlist, part_netlist, rtl_root=ROOT):
     if netlist is None:
-        return design_files(level), "RTL"
+        label = "RTL" if rtl_root.resolve() == ROOT else f"RTL of {rtl_root}"
+        return design_files(level, rtl_root.resolve()), label
     files = [netlist]
     if level == "enc_top":
         files.insert(0, part_netlist)
@@ -175,7 +176,8 @@ def self_test(simulator, time_limit):
 
     failures = 0
     for level in ("enc_part", "enc_top"):
-        misses = run_level(level, design_files(level, copy), "RTL without the discard reset", simulator, time_limit)
+        misses = run_level(level, design_files(level, copy, ROOT), "RTL without the discard reset", simulator,
+                           time_limit)
         caught = BAD_EXPECTED[level] in misses
         print(f"  {'ok  ' if caught else 'FAIL'} {level} fails on {BAD_EXPECTED[level]}")
         failures += 0 if caught else 1
@@ -186,6 +188,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset.")
     parser.add_argument("--level", choices=["enc_part", "enc_top", "all"], default="all")
     parser.add_argument("--netlist", type=Path, help="gate netlist of the level in place of the RTL")
+    parser.add_argument("--rtl-root", type=Path, default=ROOT,
+                        help="folder with designs/ and the RTL that they list (a patched copy)")
     parser.add_argument("--part-netlist", type=Path, default=ROOT / "build" / "enc_part" / "1_synth.v",
                         help="partition netlist that the top netlist instantiates")
     parser.add_argument("--simulator", default=os.environ.get("CHECK_SIMULATOR"),
@@ -205,7 +209,7 @@ def main():
         levels = ["enc_part", "enc_top"] if arguments.level == "all" else [arguments.level]
         unknown = {}
         for level in levels:
-            files, label = level_sources(level, arguments.netlist, arguments.part_netlist)
+            files, label = level_sources(level, arguments.netlist, arguments.part_netlist, arguments.rtl_root)
             misses = run_level(level, files, label, arguments.simulator, arguments.timeout)
             if misses:
                 unknown[level] = misses

@@ -156,3 +156,13 @@ check-sram-markers:
 prove-mutants:
 	$(PYTHON) scripts/prove_mutants.py --self-test
 	$(PYTHON) scripts/prove_mutants.py
+
+# Landing-load IR and the SRAM markers of the ECO'd top
+.PHONY: landing-ir-eco check-sram-markers-eco
+landing-ir-eco:
+	$(MAKE) landing-ir TOP_FINAL_DEF=build/eco/frame_clear/layout/final.def \
+	  SIGNOFF_OUT_TOP=build/signoff/enc_top_frame_clear LANDING_IR_OUT=build/checks/eco/landing_ir
+
+check-sram-markers-eco:
+	$(MAKE) check-sram-markers TOP_FINAL_DEF=build/eco/frame_clear/layout/final.def \
+	  SIGNOFF_OUT_TOP=build/signoff/enc_top_frame_clear

@@ -160,9 +160,11 @@ global_route -end_incremental
 route_in_detail eco_repair_drc.rpt
 
 time_extracted_wires
-report_corner_slacks eco_repair
 count_cells eco_repair
 save_stage eco_repaired
+
+# Report the result in the routed stage's terms
+report_corner_slacks route
 
 report_checks -path_delay max -scenes ss -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes ff -group_path_count 3 -format full_clock_expanded -digits 1
