@@ -58,3 +58,8 @@ endef
 define SYNTH_ECO_TOP
 gatesyn $(SYNTH_SCRIPT) enc_top $(ECO)/synth $(SYNTH_THREADS) $(addprefix $(ECO)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO)/designs/enc_top.json"))["files"]))'))
 endef
+
+# The ECO's routed netlist against the patched RTL
+define EQUIVALENCE_ECO
+$(EQUIVALENCE) --layout --rtl-root $(ECO) --synth $(ECO)/synth --work build/equivalence/enc_top_frame_clear enc_top $(ECO_LAYOUT)/final.v
+endef
