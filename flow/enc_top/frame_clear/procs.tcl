@@ -11,6 +11,9 @@ if {[info exists ::env(RELEASE_BUILD)]} {
 set eco_split_buffer BUFx4_ASAP7_75t_R
 set eco_split_distance 40.0
 
+# Setup margin of the new logic's repair
+set eco_repair_setup_margin 25
+
 # Names from the netlist carry bus brackets, which the database escapes
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]

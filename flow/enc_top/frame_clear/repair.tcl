@@ -73,10 +73,12 @@ foreach net [[block] getNets] {
 }
 puts "eco repair: [llength $held_cells] cells and [llength $held_nets] nets held, [dict size $new_nets] new nets free"
 
-# Mend slew, capacitance and long wires of the new nets, then setup with
-# the release's margin
+# Mend slew, capacitance and long wires of the new nets, then setup. The
+# margin is wider than the release's, because the copied decoder cones
+# are not as tuned as the release's own (5.7 ps at SS with 5 ps of margin,
+# 12.4 ps with 25).
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_repair_setup_margin -skip_buffer_removal
 
 # Release everything again before the hold cells go in at release pins
 foreach name $held_cells {
