@@ -119,9 +119,11 @@ eco-source: $(ECO)/source.done
 
 # Synthesis of the patched top with the release's synthesis script, which the
 # netlist change is taken from and the ECO's equivalence checks read
-ECO_SYNTH_STAMP := $(call content_stamp,eco_synth,$(ECO_SOURCE_STAMP) constraints/enc_top/func.sdc tools/synth.tcl)
+# Only the RTL patch counts here, so that a testbench patch leaves the
+# netlist and the layout as they are.
+ECO_SYNTH_STAMP := $(call content_stamp,eco_synth,$(RTL_FILES) designs/enc_top.json eco/frame_clear/rtl.patch constraints/enc_top/func.sdc tools/synth.tcl)
 
-$(ECO)/synth/1_synth.v: $(ECO)/source.done $(ECO_SYNTH_STAMP)
+$(ECO)/synth/1_synth.v: $(ECO_SYNTH_STAMP) | $(ECO)/source.done
 	mkdir -p $(ECO)/synth
 	$(SYNTH_ECO_TOP) 2>&1 | tee $(ECO)/synth/synth.log
 

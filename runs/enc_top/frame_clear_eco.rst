@@ -1,0 +1,139 @@
+Frame-error clear ECO on the released top
+=========================================
+
+Release 1.1 adds FRAME_CLEAR as an ECO on release 1.0's routed top. Every
+run below started from the same release database, the clean build of commit
+77b6aa0 (``build/enc_top/final.odb``), and ran the stage scripts under
+``flow/enc_top/frame_clear`` as they stood at the time. The first runs were
+made while the scripts were written, before the ECO's targets went into the
+specification. The targets were written before the ECO's first sign-off
+run. Slack figures are the flow's own, after extraction, at SS for setup
+and FF for hold, in ps.
+
+Netlist change
+--------------
+
+A structural comparison of the release and patched syntheses marked 6,486
+register, macro and port pins as changed, because synthesis of the patched
+top maps unrelated logic to other gates. The change is therefore taken from
+simulation signatures: every net of both netlists is simulated under the
+same random values of its cone's leaves (registers, macros, ports), and a pin
+changed if its value differs. With 256 random bits the TAP's nine capture
+bits read as unchanged, since their new term needs an 8-bit state and
+instruction match (one pattern in 256). With 16,384 bits the change is:
+
+=================================  =====
+Item                               Count
+=================================  =====
+new registers                      60
+release pins rejoined to new       17 (``u_tap.data_shift[8:0]`` D, the eight
+cones                              decoders' ``frame_error`` D)
+new gates                          about 240
+gates of the old cones removed     51
+=================================  =====
+
+The netlist after the change and the chains was proved equal to the patched
+RTL by the equivalence check in 23 s. A false match of the signatures would
+show there.
+
+Bring-up runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 8 43
+
+   * - Run
+     - Change
+     - Setup
+     - Hold
+     - Decided
+   * - 1
+     - new flops on the nearest clock leaf
+     - -155.5
+     - -115.6
+     - leaves that clock the partitions run about 100 ps early by design, so only leaves of top flops serve
+   * - 2
+     - leaves of top flops only
+     - -123.9
+     - -14.3
+     - an AND3x1 drives 33 fF from the clear control to a flop half-way to stage 0
+   * - 3
+     - each new flop on the gate at its D pin, 30 spreading rounds
+     - -251.2
+     - 1.8
+     - the stages sat next to the decoders, with one 260 um hop from the clear register
+   * - 4
+     - 600 spreading rounds
+     - -265.7
+     - 0.6
+     - still clustered: the region's reset net pulled every stage's reset gate to its buffer
+   * - 5
+     - release nets that feed several new cells left out of the spreading
+     - -475.9
+     - 8.1
+     - the stages spread 110 to 120 um apart, but their synchronous reset took a region's reset net 400 um along the spine
+   * - 6
+     - clear stages without reset (RTL patch)
+     - -138.0
+     - 7.8
+     - a release INVx1 with 12 loads drove 8 new AND3 gates (564 ps slew)
+   * - 7
+     - a buffer for the new loads of each release net with two or more of them
+     - -5.2
+     - 7.9
+     - 70 buffers, most beside their drivers in the TAP
+   * - 8
+     - buffers only for loads over 40 um away or three or more, at the loads' centre
+     - -166.5
+     - 7.8
+     - the buffer left the old driver the long wire
+   * - 9
+     - the buffer at the driver
+     - -72.3
+     - 7.8
+     - long new nets (a stage into decoder 0, 701 ps slew) and the trst_n port net (762 ps at the new tck flops)
+   * - 10
+     - repair of the whole design
+     - not routed
+     - not routed
+     - 776 buffers in 761 nets, release nets included: stopped before routing
+   * - 11
+     - repair of the new nets alone, release cells and nets held
+     - 12.9
+     - 7.8
+     - 504 ps slew left on the trst_n port net
+   * - 12
+     - port leaves taken behind their input buffers
+     - 5.7
+     - 7.7
+     - no slew or capacitance miss, the worst path a copied decoder cone
+   * - 13
+     - repair margin 25 ps for the new logic
+     - 12.4
+     - 7.7
+     - kept
+
+The release top read setup +13.4 and hold +7.2 ps in the same flow view, so
+run 13 leaves the release's margins as they were. Every run routed with no
+router violation.
+
+Frozen check
+------------
+
+The sign-off's frozen check on run 12 compared the ECO's final layout with
+the release's:
+
+==============  =====  ======
+Figure          Run    Target
+==============  =====  ======
+cells added     361    400
+cells removed   51     60
+cells resized   0      0
+cells moved     0      0
+nets rerouted   846    1000
+==============  =====  ======
+
+Placement and the clock tree change only where the configuration's except
+list allows (the 51 removed gates and the 60 new flops), and ports, pins,
+pin order and outline are unchanged.
