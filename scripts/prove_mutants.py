@@ -33,6 +33,8 @@ PAIRS = {
                         "tests/formal/tag_queue_drain.sv"),
     "output_entry_pair": ("tests/cases/mutant_part_19.patch", "rtl/part/enc_output.sv",
                           "tests/formal/output_entry_pair.sv"),
+    "intake_start_pair": ("tests/cases/mutant_top_108.patch", "rtl/part/enc_intake.sv",
+                          "tests/formal/intake_start_pair.sv"),
 }
 
 # Pairs that must find a counterexample: a mutation that the bench kills,
