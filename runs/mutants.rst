@@ -200,3 +200,233 @@ its bar. The check drew the same mutants on both commits, because the RTL
 did not change. A mutant that a proof here covers stays on the check's
 list, because the check runs only its own proofs. It took 334 s at the
 partition and 1,260 s at the top with ``-j 3``.
+
+Release 1.1
+-----------
+
+Release 1.1 settles the seven survivors above without changing the RTL or
+the draw. Two are killed, three are proved equal where their neighbours
+read them, and two are kept, each with a proof of what it changes. The
+bench's new check is carried in ``eco/frame_clear/tb_mutants.patch``, which
+applies to ``tb/`` after the release's RTL and bench patches. It touches only
+the payload SRAM model, not ``tb/enc_top_tb.sv``.
+
+=====  ====  ======================================  ==================================  =======
+Level  No.   Mutation                                Verdict                             Commit
+=====  ====  ======================================  ==================================  =======
+part   14    ``u_payload_even`` ``ce_in`` stuck at   killed by all 12 bench runs         a7fe3bd
+             1
+top    26    ``u_part7`` context 0 clock gate,       killed by ``gate_shift_part_tb``    a71b813
+             ``test_mode`` stuck at 0
+part   2     tag count, bit 2 of ``count + 1``       proved equal, ``tag_queue_count``   35d8ca5
+             stuck at 0
+top    90    ``u_part3.u_tag_queue.full`` stuck      proved equal, ``tag_queue_full``    35d8ca5
+             at 0
+top    7     ``u_part5.u_tag_queue.empty`` held at   grant proved equal,                 35d8ca5
+             1 outside reset                         ``tag_queue_drain``
+part   19    output entry 2 loaded while empty       kept, ``out_data`` differs only     35d8ca5
+                                                     while ``out_valid`` is 0
+top    108   ``u_part3.u_intake`` next context       kept, ``in_ready`` one cycle late,  e556b99
+             value inverted                          ``intake_start_pair``
+=====  ====  ======================================  ==================================  =======
+
+Payload SRAM access
+~~~~~~~~~~~~~~~~~~~
+
+The payload buffer enables an SRAM only to write a beat or to read the next
+beat to be sent, and the March C- of a memory test reads each word once
+between two writes. A word of a payload SRAM is therefore never read twice
+without a write between the reads. The model of the 256 x 64 SRAM, which the
+sign-off also uses as the macro's model, now keeps a state for each word and
+raises ``$error`` on such a second read. A word that has never been written
+is not judged, because a gate-level run starts from random states and can
+read before reset has acted.
+
+With mutant 14 the even SRAM is read in every idle cycle at the read
+pointer's word, which the output has already read, and every run fails::
+
+    ERROR: .../tb/models/fakeram_256x64.sv:53: enc_top_tb.dut.u_part6.u_payload_even.u_sram: word 0 read again with no write since its last read
+
+The specification gives the SRAMs' rate (at most one write and one read
+every two cycles, section Storage) but not this order, which the model
+checks.
+
+Mode shift
+~~~~~~~~~~
+
+``tests/gate_shift_part_tb.sv`` resets the partition in mode func with the
+contexts idle, stops the clock, raises ``scan_en`` and ``test_mode``, and
+counts each context's gated clock edges over 32 shift cycles. It then
+returns to mode func. It expects no gated edge in func and 32 in shift, so
+it sees ``test_mode`` open every gate. With mutant 26 context 0 stays
+closed::
+
+    GATE_SHIFT shift context 0 busy 0: 0 gated edges in 32 cycles
+    GATE_SHIFT ERROR context 0: gated clock stopped in mode shift
+
+The bench looks inside the partition, which the sign-off's bench may not,
+so the sign-off's check still lists mutant 26 at the top. The patch in
+``tests/cases/mutant_top_26.patch`` mutes ``test_mode`` at context 0 of
+every partition, which is the same mutation as seen from one partition.
+
+Kills on mutated copies
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/kill_mutants.py --simulator CMD`` copies ``rtl/``, ``tb/``,
+``designs/`` and ``tests/``, applies ``eco/frame_clear/rtl.patch``,
+``tb.patch`` and ``tb_mutants.patch`` in that order, and runs the bench
+once on the copy as it is and once with the mutation from
+``tests/cases/mutant_<level>_<number>.patch``. It fails when the original
+fails a run, when no run kills the mutant, and on a run that gives no
+verdict. A missing ``rtl.patch`` or ``tb.patch`` is reported, and the
+release's files are used in its place.
+
+It was run on commit a71b813 with the RTL patch of commit 6d665f4, in the
+simulator. The bench patch of release 1.1 did not exist yet.
+
+======  ============================  ===============  ===============
+Mutant  Bench                         Original         Mutant
+======  ============================  ===============  ===============
+14      ``enc_top_tb``, all 12 runs   12 pass          12 fail
+26      ``gate_shift_part_tb``        pass             fail
+======  ============================  ===============  ===============
+
+The partition's mutant check was run again with the patched model on commit
+ae960e9, with ``tb_mutants.patch`` of commit a7fe3bd applied to ``tb/``
+(``signoff run signoff/enc_part.toml --only bench,mutants -j 3``)::
+
+    PASS  bench        15 of 15 items passed, 150 s
+    PASS  mutants      2 of 2 items passed, 393 s
+
+======  =============  ===============  ===============
+Level   Draw           Release 1.0      Release 1.1
+======  =============  ===============  ===============
+part    all            27 of 30         28 of 30
+part    control        16 of 20         16 of 20
+part    survivors      2, 14, 19, 91,   2, 19, 91, 100,
+                       100, 103, 105    103, 105
+======  =============  ===============  ===============
+
+The top's mutant check and the gate-level runs were not run again with the
+patched model.
+
+Proofs
+~~~~~~
+
+Each new proof runs the original module beside a copy with the mutation
+from ``tests/cases``, as ``intake_reset_pair`` does. On commit e556b99
+``python3 scripts/prove_mutants.py`` passed all twelve proofs in 247 s, and
+``--self-test`` found both required counterexamples in 2 s.
+
+=====================  ======  ========================  ==============
+Proof                  Mutant  Module                    Time
+=====================  ======  ========================  ==============
+``tag_queue_count``    2       ``enc_tag_queue``         under 1 s
+``tag_queue_full``     90      ``enc_tag_queue``         under 1 s
+``tag_queue_drain``    7       ``enc_tag_queue``         under 1 s
+``output_entry_pair``  19      ``enc_output``            22 s
+``intake_start_pair``  108     ``enc_intake``            about 150 s
+=====================  ======  ========================  ==============
+
+Tag queue
+~~~~~~~~~
+
+A tag is written when a codeword's first beat is accepted and removed with
+its beat 287. Intake starts a codeword only while fewer than 92 payload
+beats are unsent, and only after all 256 payload beats of the codeword
+before it are in. At that moment at least 165 of those beats have left, and
+the output sends codewords whole and in order, so every older codeword has
+left with its parity and taken its tag. At most one tag is queued when a tag
+is written, so at most two codewords are in flight. The two contexts give
+no bound of their own, because a context is freed when pass 2 ends while its
+parity can still wait behind a stalled channel.
+
+``tag_queue_pair`` runs the queue beside a mutated copy. It starts in reset,
+writes and removes no tag in reset (``in_ready`` and ``out_valid`` are gated
+by ``rst_n``), removes a tag only while a codeword is in flight, and writes
+one only while fewer than three are in flight, one more than the limit
+allows. Every output is then equal in every cycle for mutant 2
+(``tag_queue_count``) and mutant 90 (``tag_queue_full``). With four in
+flight the proof fails, and ``--self-test`` requires that failure.
+
+Mutant 7 changes ``empty``, which reaches only the BIST collar's grant and
+port select, both through ``bist_request && (bist_granted || drained)``. Outside reset the mutant's
+flag is 1 in every cycle but one. From a start of zeros it holds 0 through
+the first reset and still reads 0 in the first cycle after it.
+``tag_queue_drain`` proves the grant term equal, and the channel and full
+flag equal, with two assumptions from the neighbours:
+
+* The drain's other terms (intake idle, no context busy, sequencer idle,
+  parity register empty, no unsent beat, output idle, no configuration beat
+  pending) hold only with no codeword in flight. The first beat keeps intake
+  busy until the last payload beat is in, each payload beat is unsent until
+  it leaves, and the output is busy from the issue of the last payload beat
+  until beat 287 leaves with the tag.
+* ``bist_request`` is low in the first cycle after the partition's reset.
+  The partition link clears its request stages on a register of
+  ``rst_region_n``, and the partition's ``rst_n`` is a register of the same
+  signal.
+
+The proof fails with either assumption removed. The first one was not
+proved on the partition. ABC's PDR ran 30 minutes on the partition, with the
+data path and the parity sequencer cut out, on the stronger claim that
+intake idle, no unsent beat and output idle alone mean an empty queue, and
+did not finish. A monitor in the simulator saw no cycle with the other terms
+true and a tag queued, and never more than two tags, in all 12 bench runs
+on all eight partitions of the release RTL.
+
+Kept
+~~~~
+
+``output_entry_pair`` proves that with mutant 19 the output gives the
+original's outputs in every cycle, and the original's ``out_data`` whenever
+``out_valid`` is 1. The same proof fails in three cycles when it also
+requires ``out_data`` while ``out_valid`` is 0. The port can see the mutant,
+but the interface defines data only while valid is 1 (section Conventions),
+so no test that follows it may check the difference.
+
+Mutant 108, as the check's netlist builds it, inverts the whole value of
+the ``if (!in_codeword)`` choice on every accepted beat. A start loads the
+inverse of the next context, and each later beat of the frame toggles it,
+so the 255 later beats of a frame leave it right. While the frame arrives,
+the registered free flag of the next context is computed from the wrong
+context. After the last beat of a kept codeword that context is the
+codeword's own, which is busy, so ``in_ready`` can stay low one cycle longer
+than in the original. The interface lets ready fall in any cycle. The
+check's own build of the mutant prints the same log as the original for
+``channels`` with seed 1 in Verilator. In the simulator, with the mutation
+in all eight partitions, the same run took another course through its
+random stalls and read a parity latency of 96 cycles against 95, within the
+limit of 101, and passed.
+
+``intake_start_pair`` runs intake beside the mutated copy
+(``tests/cases/mutant_top_108.patch``) and proves that the mutant's
+``in_ready`` is never 1 where the original's is 0, never differs in two
+cycles running, and that every other output is equal. It assumes what the
+neighbours give:
+
+* Every frame has an even number of beats. The frame decoder gives 256.
+* A context is released only after its last column has been accumulated.
+* Configuration-valid changes only while intake is idle and no context is
+  busy, as a commit, a first table write and a grant do.
+* The host offers no beat in a cycle in which the two ready outputs differ,
+  so that both copies accept the same beats.
+
+The proof takes about 150 s. Without the assumption on releases or the
+one on configuration-valid it fails about 515 cycles in, two frames deep,
+with the mutant's ready high where the original's is low. That start
+would take a busy context. It cannot happen in the partition, because a
+codeword is dropped only while configuration-valid is 0, and only a commit
+sets the bit again, once intake is idle and every context is free.
+
+Open
+~~~~
+
+* The drain assumption of ``tag_queue_drain`` rests on the argument and the
+  monitor above, not on a proof of the partition.
+* Mutant 26 stays on the sign-off's list at the top, because its test is a
+  bench of the project's own.
+* The top's mutant check and the gate-level runs have not been run with the
+  patched SRAM model.
+* The specification does not yet state the order of reads and writes that
+  the SRAM model checks.
