@@ -2,6 +2,7 @@
 """Proofs for the mutants that no bench run can kill."""
 
 import argparse
+import json
 import os
 import pathlib
 import shutil
@@ -37,13 +38,42 @@ PAIRS = {
                           "tests/formal/intake_start_pair.sv"),
 }
 
-# Pairs that must find a counterexample: a mutation that the bench kills,
-# and the tag queue with one codeword more in flight than the harness allows
+# Harnesses bound into a whole level. In the partition the data path, the
+# parity sequencer, configuration and the collar are cut to free outputs,
+# which only widens the behaviour that a proof covers. The top takes the
+# partitions and the TAP as stubs.
+BOUND = {
+    "tag_life": ("enc_part", "tests/formal/tag_life.sv"),
+    "partition_request_release": ("enc_top", "tests/formal/partition_request_release.sv"),
+}
+LEVELS = {
+    "enc_part": {
+        "stubs": "tests/formal/macro_stubs.sv",
+        "engine": "smtbmc yices",
+        "depth": 4,
+        "script": ("cutpoint enc_mac enc_back_substitution enc_parity_register enc_parity_sequencer "
+                   "enc_config enc_bist_collar enc_gap_multiplier"),
+    },
+    "enc_top": {
+        "stubs": "tests/formal/top_stubs.sv",
+        "engine": "abc pdr",
+        "depth": 20,
+        "script": "chformal -remove a:src=*enc_output_steering.sv*",
+        "skip": ["rtl/top/enc_tap.sv"],
+    },
+}
+
+# Proofs that must find a counterexample: a mutation that the bench kills,
+# the tag queue with one codeword more in flight than the harness allows, and
+# the partition with the tag queue's empty flag held at 1
 SELF_TESTS = {
     "self_test": ("tests/cases/mutant_part_bad.patch", "rtl/part/enc_intake.sv",
                   "tests/formal/intake_reset_pair.sv"),
     "self_test_in_flight": ("tests/cases/mutant_part_2.patch", "rtl/part/enc_tag_queue.sv",
                             "tests/formal/tag_queue_pair.sv", {"IN_FLIGHT": 4}),
+}
+BOUND_SELF_TESTS = {
+    "self_test_tag_life": ("enc_part", "tests/formal/tag_life.sv", "tests/cases/mutant_top_7.patch"),
 }
 
 # Each proof gets this long, and a time-out counts as not proved
@@ -97,6 +127,36 @@ def prove_pair(name, patch, module_file, harness, out, parameters=None):
     return code == 0, work / "proof.log"
 
 
+def prove_bound(name, level, harness, out, patch=None):
+    """Prove a harness bound into a level, on the RTL or on a patched copy."""
+    work = (ROOT / out / name).resolve()
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+    source = ROOT
+    if patch:
+        shutil.copytree(ROOT / "rtl", work / "rtl")
+        if subprocess.run(["patch", "-s", "-p1", "-d", str(work), "-i", str(ROOT / patch)]).returncode:
+            sys.exit(f"prove_mutants: {patch} does not apply")
+        source = work
+
+    # Take the level's own files, leaving the partition to its stub at the top
+    setup = LEVELS[level]
+    design = json.loads((ROOT / "designs" / f"{level}.json").read_text())
+    own = design["files"]
+    if level == "enc_top":
+        part = json.loads((ROOT / "designs" / "enc_part.json").read_text())["files"]
+        own = [name for name in own if name not in part and name not in setup["skip"]]
+    files = [ROOT / setup["stubs"], ROOT / harness] + [source / name for name in own]
+
+    (work / "proof.sby").write_text(
+        f"[options]\nmode prove\ndepth {setup['depth']}\n\n[engines]\n{setup['engine']}\n\n[script]\n"
+        f"read_slang --top {level} {' '.join(path.name for path in files)}\n"
+        f"prep -top {level}\n{setup['script']}\nflatten\nopt_clean\n\n[files]\n"
+        + "".join(f"{path}\n" for path in files))
+    code = run(["sby", "-f", "proof.sby"], work / "proof.log", work)
+    return code == 0, work / "proof.log"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("proofs", nargs="*", help="tasks or pairs to run, all by default")
@@ -108,9 +168,14 @@ def main():
     # Show that each pair proof fails where it must
     if args.self_test:
         rejected_all = True
-        for name, (patch, module_file, harness, *parameters) in SELF_TESTS.items():
+        tests = [(name, patch, lambda n=name, p=patch, m=module_file, h=harness, x=parameters:
+                  prove_pair(n, p, m, h, args.out, *x))
+                 for name, (patch, module_file, harness, *parameters) in SELF_TESTS.items()]
+        tests += [(name, patch, lambda n=name, l=level, h=harness, p=patch: prove_bound(n, l, h, args.out, p))
+                  for name, (level, harness, patch) in BOUND_SELF_TESTS.items()]
+        for name, patch, job in tests:
             print(f"prove_mutants: {name} on {patch}", flush=True)
-            proved, log = prove_pair(name, patch, module_file, harness, args.out, *parameters)
+            proved, log = job()
             rejected = not proved and "failed assertion" in log.read_text()
             print(f"prove_mutants: {name} {'PASS, a counterexample' if rejected else 'FAIL, no counterexample'}"
                   f" ({log})", flush=True)
@@ -119,6 +184,7 @@ def main():
 
     failed = []
     jobs = [(task, lambda s=sby, t=task: prove_property(s, t, args.out)) for sby, task in PROPERTIES]
+    jobs += [(name, lambda n=name, b=bound: prove_bound(n, *b, args.out)) for name, bound in BOUND.items()]
     jobs += [(name, lambda n=name, p=pair: prove_pair(n, *p, args.out)) for name, pair in PAIRS.items()]
     for name, job in jobs:
         if args.proofs and name not in args.proofs:
