@@ -218,12 +218,13 @@ part   14    ``u_payload_even`` ``ce_in`` stuck at   killed by all 12 bench runs
              1
 top    26    ``u_part7`` context 0 clock gate,       killed by ``gate_shift_part_tb``    a71b813
              ``test_mode`` stuck at 0
-part   2     tag count, bit 2 of ``count + 1``       proved equal, ``tag_queue_count``   35d8ca5
-             stuck at 0
-top    90    ``u_part3.u_tag_queue.full`` stuck      proved equal, ``tag_queue_full``    35d8ca5
-             at 0
-top    7     ``u_part5.u_tag_queue.empty`` held at   grant proved equal,                 35d8ca5
-             1 outside reset                         ``tag_queue_drain``
+part   2     tag count, bit 2 of ``count + 1``       proved equal, ``tag_queue_count``   761b1b2
+             stuck at 0                              and ``tag_life``
+top    90    ``u_part3.u_tag_queue.full`` stuck      proved equal, ``tag_queue_full``    761b1b2
+             at 0                                    and ``tag_life``
+top    7     ``u_part5.u_tag_queue.empty`` held at   grant proved equal,                 761b1b2
+             1 outside reset                         ``tag_queue_drain``, ``tag_life``
+                                                     and ``partition_request_release``
 part   19    output entry 2 loaded while empty       kept, ``out_data`` differs only     35d8ca5
                                                      while ``out_valid`` is 0
 top    108   ``u_part3.u_intake`` next context       kept, ``in_ready`` one cycle late,  e556b99
@@ -313,20 +314,28 @@ patched model.
 Proofs
 ~~~~~~
 
-Each new proof runs the original module beside a copy with the mutation
-from ``tests/cases``, as ``intake_reset_pair`` does. On commit e556b99
-``python3 scripts/prove_mutants.py`` passed all twelve proofs in 247 s, and
-``--self-test`` found both required counterexamples in 2 s.
+The pair proofs run the original module beside a copy with the mutation
+from ``tests/cases``, as ``intake_reset_pair`` does. ``tag_life`` and
+``partition_request_release`` are bound into a whole level and prove what
+the pair proofs assume of the tag queue's neighbours. In the partition the
+data path, the parity sequencer, configuration and the collar are cut to
+free outputs, which only widens what the proof covers. On commit 761b1b2
+``python3 scripts/prove_mutants.py`` passed all fourteen proofs in 350 s on
+a loaded machine (247 s on commit e556b99 without the two bound proofs), and
+``--self-test`` found its three counterexamples in 9 s.
 
-=====================  ======  ========================  ==============
-Proof                  Mutant  Module                    Time
-=====================  ======  ========================  ==============
-``tag_queue_count``    2       ``enc_tag_queue``         under 1 s
-``tag_queue_full``     90      ``enc_tag_queue``         under 1 s
-``tag_queue_drain``    7       ``enc_tag_queue``         under 1 s
-``output_entry_pair``  19      ``enc_output``            22 s
-``intake_start_pair``  108     ``enc_intake``            about 150 s
-=====================  ======  ========================  ==============
+=============================  ======  =====================  ============
+Proof                          Mutant  Module                 Time
+=============================  ======  =====================  ============
+``tag_queue_count``            2       ``enc_tag_queue``      under 1 s
+``tag_queue_full``             90      ``enc_tag_queue``      under 1 s
+``tag_queue_drain``            7       ``enc_tag_queue``      under 1 s
+``tag_life``                   2, 90,  ``enc_part``           7 s
+                               7
+``partition_request_release``  7       ``enc_top``            4 s
+``output_entry_pair``          19      ``enc_output``         26 s
+``intake_start_pair``          108     ``enc_intake``         150 to 260 s
+=============================  ======  =====================  ============
 
 Tag queue
 ~~~~~~~~~
@@ -367,13 +376,22 @@ flag equal, with two assumptions from the neighbours:
   ``rst_region_n``, and the partition's ``rst_n`` is a register of the same
   signal.
 
-The proof fails with either assumption removed. The first one was not
-proved on the partition. ABC's PDR ran 30 minutes on the partition, with the
-data path and the parity sequencer cut out, on the stronger claim that
-intake idle, no unsent beat and output idle alone mean an empty queue, and
-did not finish. A monitor in the simulator saw no cycle with the other terms
-true and a tag queued, and never more than two tags, in all 12 bench runs
-on all eight partitions of the release RTL.
+The proof fails with either assumption removed.
+
+``tag_life`` proves the first assumption, and those of ``tag_queue_pair``,
+on the partition. It counts the payload beats of the codewords in flight,
+256 each, as not yet accepted, unsent or sent, and with invariants on the
+order of beats in the output's queue it shows by k-induction of four steps
+that at most two codewords are in flight, that a tag is removed only from a
+codeword in flight, that no tag moves in reset, and that none is queued
+once intake is idle, no payload beat is unsent and the output is idle. With
+mutant 7 it fails at step 3 on the empty flag, and ``--self-test`` requires
+that failure. ABC's PDR alone had run 30 minutes on the last claim without
+finishing. ``partition_request_release`` proves the second assumption at the
+top for ``u_part5``, and fails as soon as the request is required low in
+every cycle. A monitor in the simulator agreed, with no cycle with the other
+terms true and a tag queued and never more than two tags, in all 12 bench
+runs on all eight partitions of the release RTL.
 
 Kept
 ~~~~
@@ -412,7 +430,7 @@ neighbours give:
 * The host offers no beat in a cycle in which the two ready outputs differ,
   so that both copies accept the same beats.
 
-The proof takes about 150 s. Without the assumption on releases or the
+The proof takes 150 to 260 s. Without the assumption on releases or the
 one on configuration-valid it fails about 515 cycles in, two frames deep,
 with the mutant's ready high where the original's is low. That start
 would take a busy context. It cannot happen in the partition, because a
@@ -422,8 +440,6 @@ sets the bit again, once intake is idle and every context is free.
 Open
 ~~~~
 
-* The drain assumption of ``tag_queue_drain`` rests on the argument and the
-  monitor above, not on a proof of the partition.
 * Mutant 26 stays on the sign-off's list at the top, because its test is a
   bench of the project's own.
 * The top's mutant check and the gate-level runs have not been run with the
