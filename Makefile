@@ -343,6 +343,7 @@ own-checks-eco: eco-layout
 	  --top-spef $(ECO_LAYOUT)/final.spef --pnr '$(PNR)'
 	$(MAKE) check-bist-gates BIST_TOP_NETLIST=$(ECO_LAYOUT)/final.v
 	$(MAKE) check-landings TOP_FINAL_DEF=$(ECO_LAYOUT)/final.def
+	$(MAKE) check-frame-clear-gates
 
 signoff: handoff eco-layout
 	status=0; \

@@ -166,3 +166,15 @@ landing-ir-eco:
 check-sram-markers-eco:
 	$(MAKE) check-sram-markers TOP_FINAL_DEF=build/eco/frame_clear/layout/final.def \
 	  SIGNOFF_OUT_TOP=build/signoff/enc_top_frame_clear
+
+# FRAME_CLEAR from the TAP on the ECO's routed netlist, with the routed
+# partition in all eight places: a bad frame first on every stream, then
+# clears that must take down exactly the streams named
+ECO_TOP_NETLIST ?= build/eco/frame_clear/layout/final.v
+FRAME_CLEAR_GATES = $(PYTHON) scripts/check_frame_clear_gates.py --top-netlist $(ECO_TOP_NETLIST) \
+  --part-netlist $(BIST_PART_NETLIST) --simulator '$(CHECK_SIMULATOR)'
+
+.PHONY: check-frame-clear-gates
+check-frame-clear-gates:
+	$(FRAME_CLEAR_GATES) --self-test
+	$(FRAME_CLEAR_GATES)
