@@ -292,24 +292,34 @@ Mutant  Bench                         Original         Mutant
 26      ``gate_shift_part_tb``        pass             fail
 ======  ============================  ===============  ===============
 
-The partition's mutant check was run again with the patched model on commit
-ae960e9, with ``tb_mutants.patch`` of commit a7fe3bd applied to ``tb/``
-(``signoff run signoff/enc_part.toml --only bench,mutants -j 3``)::
+The sign-off's bench and mutant checks were run again at both levels on
+commit 5d573cf, with ``tb_mutants.patch`` of commit a7fe3bd applied to
+``tb/`` (``signoff run signoff/enc_<level>.toml --only bench,mutants
+-j 3``)::
 
-    PASS  bench        15 of 15 items passed, 150 s
-    PASS  mutants      2 of 2 items passed, 393 s
+    enc_part  PASS  bench        15 of 15 items passed, 159 s
+    enc_part  PASS  mutants      2 of 2 items passed, 417 s
+    enc_top   PASS  bench        16 of 16 items passed, 180 s
+    enc_top   PASS  mutants      2 of 2 items passed, 1302 s
 
-======  =============  ===============  ===============
-Level   Draw           Release 1.0      Release 1.1
-======  =============  ===============  ===============
-part    all            27 of 30         28 of 30
-part    control        16 of 20         16 of 20
-part    survivors      2, 14, 19, 91,   2, 19, 91, 100,
-                       100, 103, 105    103, 105
-======  =============  ===============  ===============
+======  =============  ====================  ====================
+Level   Draw           Release 1.0           Release 1.1
+                       (a5eeffb)             (5d573cf)
+======  =============  ====================  ====================
+part    all            27 of 30              28 of 30
+part    control        16 of 20              16 of 20
+part    survivors      2, 14, 19, 91, 100,   2, 19, 91, 100, 103,
+                       103, 105              105
+top     all            26 of 30              26 of 30
+top     control        18 of 20              18 of 20
+top     survivors      7, 22, 26, 27, 90,    7, 22, 26, 27, 90,
+                       108                   108
+======  =============  ====================  ====================
 
-The top's mutant check and the gate-level runs were not run again with the
-patched model.
+The check drew the same mutants, and the bench's figures are unchanged
+(parity latency 92 cycles, 288 cycles a codeword). The check counts only
+its own proofs and the release bench, so 2, 7, 90, 19, 108 and 26 stay on
+its lists. The gate-level runs have not been run with the patched model.
 
 Proofs
 ~~~~~~
@@ -442,7 +452,6 @@ Open
 
 * Mutant 26 stays on the sign-off's list at the top, because its test is a
   bench of the project's own.
-* The top's mutant check and the gate-level runs have not been run with the
-  patched SRAM model.
+* The gate-level runs have not been run with the patched SRAM model.
 * The specification does not yet state the order of reads and writes that
   the SRAM model checks.
