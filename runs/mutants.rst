@@ -282,8 +282,9 @@ fails a run, when no run kills the mutant, and on a run that gives no
 verdict. A missing ``rtl.patch`` or ``tb.patch`` is reported, and the
 release's files are used in its place.
 
-It was run on commit a71b813 with the RTL patch of commit 6d665f4, in the
-simulator. The bench patch of release 1.1 did not exist yet.
+It was run in the simulator on commit a71b813 with the RTL patch alone,
+before the bench patch existed, and again on commit 3a9ea76 with all three
+patches (175 s), with the same result.
 
 ======  ============================  ===============  ===============
 Mutant  Bench                         Original         Mutant
