@@ -320,7 +320,15 @@ top     survivors      7, 22, 26, 27, 90,    7, 22, 26, 27, 90,
 The check drew the same mutants, and the bench's figures are unchanged
 (parity latency 92 cycles, 288 cycles a codeword). The check counts only
 its own proofs and the release bench, so 2, 7, 90, 19, 108 and 26 stay on
-its lists. The gate-level runs have not been run with the patched model.
+its lists.
+
+The partition's gate-level check passed with the patched model on the same
+commit and the release build's netlists (``--only gatesim -j 3``)::
+
+    PASS  gatesim      24 of 24 items passed, 1180 s
+
+Its 96 runs, from three random starts and from all ones on both netlists,
+raised no read-order error. The top's gate-level check was not run.
 
 Proofs
 ~~~~~~
@@ -453,6 +461,6 @@ Open
 
 * Mutant 26 stays on the sign-off's list at the top, because its test is a
   bench of the project's own.
-* The gate-level runs have not been run with the patched SRAM model.
+* The top's gate-level check has not been run with the patched SRAM model.
 * The specification does not yet state the order of reads and writes that
   the SRAM model checks.
