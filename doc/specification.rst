@@ -241,7 +241,10 @@ odd beats in the other, so that each single-port SRAM sees at most one write
 and one read every two cycles. When a write and a read meet on one SRAM, the
 write waits one cycle in a staging register. Because both streams alternate
 between the SRAMs, the staged write always finds its SRAM free in the next
-cycle. The 512 beats hold two codewords' payload, well above the 92 that the
+cycle. A payload SRAM is enabled only in a cycle with a write or with the
+read of a beat that the output sends, so no word is read twice without a
+write between the reads. A March keeps this order, because March C- reads
+each word once after each of its writes. The 512 beats hold two codewords' payload, well above the 92 that the
 unsent limit allows, so intake never overwrites a beat that has not been sent.
 
 The parity register holds one codeword's 2048 parity bits. The output reads

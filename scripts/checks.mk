@@ -178,3 +178,8 @@ FRAME_CLEAR_GATES = $(PYTHON) scripts/check_frame_clear_gates.py --top-netlist $
 check-frame-clear-gates:
 	$(FRAME_CLEAR_GATES) --self-test
 	$(FRAME_CLEAR_GATES)
+
+# Mutants killed on mutated copies of the RTL with the release 1.1 patches
+.PHONY: kill-mutants
+kill-mutants:
+	$(PYTHON) scripts/kill_mutants.py --simulator '$(CHECK_SIMULATOR)'
