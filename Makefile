@@ -344,6 +344,7 @@ own-checks-eco: eco-layout
 	$(MAKE) check-bist-gates BIST_TOP_NETLIST=$(ECO_LAYOUT)/final.v
 	$(MAKE) check-landings TOP_FINAL_DEF=$(ECO_LAYOUT)/final.def
 	$(MAKE) check-frame-clear-gates
+	$(MAKE) kill-mutants
 
 signoff: handoff eco-layout
 	status=0; \
