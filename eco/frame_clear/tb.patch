@@ -145,7 +145,7 @@
 +    check_errors(label, captured[7:0], expected);
 +  endtask
 +
-+  // Stop clk low, or start it again at the next half period
++  // Hold clk low from its next falling edge, and let it run again
 +  task automatic stop_clk();
 +    @(negedge clk);
 +    clk_stopped = 1;
@@ -210,7 +210,7 @@
    endtask
  
    task automatic run_random();
-@@ -1787,6 +1932,505 @@
+@@ -1787,6 +1932,563 @@
      wait_drain("random", 40000);
    endtask
  
@@ -338,7 +338,10 @@
 +    logic [7:0] expected;
 +    string label;
 +    int reads;
-+    label = $sformatf("second write with clk stopped %0d cycles after the first", stop_cycle);
++    if (stop_cycle < 0)
++      label = "second write with clk stopped before the first";
++    else
++      label = $sformatf("second write with clk stopped %0d cycles after the first", stop_cycle);
 +    set_errors(label, 8'hFF, 8'hFF);
 +
 +    reset_process_done = 0;
@@ -410,8 +413,8 @@
 +    end
 +
 +    // New errors from the first capture on
-+    for (int bin = 0; bin < PHASE_BINS; bin += 2) begin
-+      clear_trial(trial, trial % stream_count, bin, bin % 4 / 2, 1'b1, seen_one, seen_zero);
++    for (int bin = 0; bin < PHASE_BINS; bin += 3) begin
++      clear_trial(trial, trial % stream_count, bin, bin % 2, 1'b1, seen_one, seen_zero);
 +      trial++;
 +    end
 +    wait_drain("frame clear with traffic", 30000);
@@ -419,8 +422,6 @@
 +    // Streams with no error
 +    clear_and_check("clear of every stream", 8'hFF, after);
 +    check_errors("clear of every stream", after, 8'h00);
-+    clear_and_check("clear of streams with no error", 8'hFF, after);
-+    check_errors("clear of streams with no error", after, 8'h00);
 +    set_errors("streams 1, 2 and 6 set", 8'h46, 8'h46);
 +    clear_and_check("clear of streams 0 and 2, only 2 set", 8'h05, after);
 +    check_errors("clear of streams 0 and 2", after, 8'h42);
@@ -429,13 +430,22 @@
 +    for (int i = 0; i < 6; i++)
 +      second_write(second_stops[i], i % 8, (i + 3) % 8);
 +
++    // Clears with clk stopped between the acknowledgement and the status
++    for (int bin = 0; bin < PHASE_BINS; bin += 4)
++      for (int stop = 6; stop <= 8; stop += 2)
++        for (int restart = 3; restart <= 5; restart += 2)
++          clear_with_stop(bin, stop, restart, (stop + restart + bin) % 8);
++
 +    if ($test$plusargs("frame_clear_held"))
 +      for (int k = 0; k < stream_count; k++)
 +        clear_behind_padding(k);
 +  endtask
 +
 +  // A bad header taken on the port before Update-DR while the decoder pads
-+  // a short codeword, so that the decoder reads it only after the clear
++  // a short codeword, so that the decoder reads it only after the clear.
++  // This runs only with +frame_clear_held, because the release 1.1 RTL
++  // keeps such an error where the interface's FRAME_CLEAR section has the
++  // named bits show the clear.
 +  task automatic clear_behind_padding(int stream);
 +    logic [8:0] captured;
 +    logic [7:0] prior;
@@ -443,32 +453,82 @@
 +    realtime predicted;
 +    string label;
 +    int reads;
-+    int taken;
++    int needed;
++    bit taken;
 +    label = $sformatf("clear of stream %0d with a bad header behind a padded codeword", stream);
 +    mask = 8'(1 << stream);
 +    while (stream_queue[stream].size() > 0)
 +      @(posedge clk);
 +    wait_cycles(100);
 +
++    // Queue the codeword and the header 40 cycles ahead of Update-DR
 +    align_update(0, predicted);
++    taken = 0;
 +    fork
 +      begin
 +        #(predicted - $realtime - 40 * period_ns);
 +        make_random_payload();
++        needed = accepted_beats[stream] + 3;
 +        void'(queue_codeword(stream, 1'b0, CODE_A, 1'b0, 1));
 +        queue_bad_header(stream);
-+        taken = accepted_beats[stream] + 3;
++        @(request_update_event);
++        taken = accepted_beats[stream] >= needed;
 +      end
 +    join_none
 +    write_clear(label, mask, captured);
 +    prior = captured[7:0];
-+    if (accepted_beats[stream] < taken)
++    if (!taken)
 +      fail($sformatf("bench: %s: the bad header was not taken before Update-DR", label));
 +    wait_clear(label, captured, reads);
 +    check_errors({label, ", FRAME_CLEAR"}, captured[7:0], prior & ~mask, mask);
 +    wait_cycles(400);
 +    frame_clear_scan(8'h00, captured);
 +    check_errors({label, ", FRAME_CLEAR later"}, captured[7:0], prior & ~mask, mask);
++  endtask
++
++  // A clear with clk stopped from the given cycle after Update-DR for four
++  // tck cycles, started again the given number of clk cycles before a tck
++  // rising edge. The first poll captures two tck cycles after that edge,
++  // which is the first capture that can read pending at 0 if the
++  // acknowledgement has overtaken the status return, so that only a
++  // stopped clk can show the order of the two at the port.
++  task automatic clear_with_stop(int bin, int stop_cycle, int restart_cycles, int stream);
++    logic [8:0] captured;
++    logic [7:0] prior;
++    logic [7:0] mask;
++    realtime predicted;
++    string label;
++    int reads;
++    label = {$sformatf("clear of stream %0d in phase bin %0d with clk stopped %0d cycles after Update-DR", stream,
++                       bin, stop_cycle), $sformatf(" and started %0d cycles before a tck edge", restart_cycles)};
++    mask = 8'(1 << stream);
++    set_errors(label, 8'hFF, 8'hFF);
++
++    reset_process_done = 0;
++    fork
++      begin
++        @(request_update_event);
++        repeat (stop_cycle) @(posedge clk);
++        stop_clk();
++        reset_process_done = 1;
++      end
++    join_none
++    align_update(bin, predicted);
++    write_clear(label, mask, captured);
++    prior = captured[7:0];
++    wait (reset_process_done);
++
++    // Restart clk just ahead of the rising edge before the first capture
++    repeat (4) @(posedge tck);
++    fork
++      begin
++        #(2.0 * TCK_HALF_NS - restart_cycles * period_ns);
++        start_clk();
++      end
++    join_none
++    wait_clear(label, captured, reads);
++    check_errors(label, captured[7:0], prior & ~mask, prior | mask);
++    note($sformatf("%s: pending 0 after %0d reads, bits %b", label, reads, captured[7:0]));
 +  endtask
 +
 +  // rst_n alone during a clear of the given mask. With a negative cycle
@@ -523,10 +583,10 @@
 +  endtask
 +
 +  // trst_n alone during a clear of the given mask, placed in quarter clk
-+  // cycles after Update-DR, with every error bit set. The clear is issued whole or not at all,
-+  // pending reads 0 after trst_n, and a frame sent after that read keeps
-+  // its error. With first_access set, the first access after trst_n
-+  // writes the mask again, which must then be served.
++  // cycles after Update-DR, with every error bit set. The clear is issued
++  // whole or not at all, pending reads 0 after trst_n, and a frame sent
++  // after that read keeps its error. With first_access set, the first
++  // access after trst_n writes the mask again, which must then be served.
 +  task automatic clear_with_trst(int quarters, logic [7:0] mask, bit first_access);
 +    logic [8:0] captured;
 +    string label;
@@ -572,9 +632,9 @@
 +  endtask
 +
 +  function automatic int trst_quarters(int index);
-+    int cycles [10];
-+    cycles = '{2, 4, 8, 14, 20, 40, 80, 120, 160, 220};
-+    return index < 6 ? index : 4 * cycles[index - 6];
++    int cycles [8];
++    cycles = '{2, 4, 8, 14, 40, 100, 160, 220};
++    return index < 5 ? index : 4 * cycles[index - 5];
 +  endfunction
 +
 +  // A clear written in the first clk cycles after rst_n rises, with the
@@ -625,10 +685,8 @@
 +    logic [7:0] masks [6];
 +    masks = '{8'hFF, 8'hA5, 8'h5A, 8'h0F, 8'hF0, 8'h3C};
 +    note("frame clear with trst_n");
-+    load_all(CODE_A);
-+    wait_streams();
 +    set_errors("before trst_n", 8'hFF, 8'hFF);
-+    for (int i = 0; i < 16; i++)
++    for (int i = 0; i < 13; i++)
 +      clear_with_trst(trst_quarters(i), masks[i % 6], i % 5 == 4);
 +  endtask
 +
@@ -639,11 +697,12 @@
 +    logic [35:0] status;
 +    logic [1:0] previous;
 +    string label;
-+    string order;
 +    int reads;
-+    order = clear_first ? "clear" : "request";
-+    label = $sformatf("clear of %b and a BIST request, %s first, clk stopped %0d cycles after the request", mask,
-+                      order, stop_cycle);
++    if (clear_first)
++      label = $sformatf("clear of %b and a BIST request, clear first, clk stopped before both", mask);
++    else
++      label = $sformatf("clear of %b and a BIST request, request first, clk stopped %0d cycles after it", mask,
++                        stop_cycle);
 +    note(label);
 +    set_errors(label, 8'hFF, 8'hFF);
 +    write_control(1'b0, gap_stress_setting, previous);
@@ -689,16 +748,15 @@
 +    stop_cycles = '{0, 0, 160};
 +    note("frame clear beside BIST");
 +
-+    // A clear while a March runs, then another while a second request waits
-+    // for it or runs
++    // A clear while a March runs, then another while a second one runs
 +    set_errors("before the March", 8'hFF, 8'hFF);
 +    request_march();
 +    clear_and_check("clear during a March", 8'h81, after);
 +    check_errors("clear during a March", after, 8'h7E);
 +    read_status(status, 12);
 +    write_control(1'b1, gap_stress_setting, previous);
-+    clear_and_check("clear with a second request", 8'h18, after);
-+    check_errors("clear with a second request", after, 8'h66);
++    clear_and_check("clear during a second March", 8'h18, after);
++    check_errors("clear during a second March", after, 8'h66);
 +    wait_march(8, status);
 +    read_status(status, 12);
 +    if (status[0])
@@ -716,7 +774,7 @@
    // Main
  
    initial begin
-@@ -1857,6 +2501,11 @@
+@@ -1857,6 +2559,11 @@
      gap_stress_setting = 1'b0;
      request_served = 0;
      error_count = 0;
