@@ -466,7 +466,8 @@ A clear is used as follows:
    An Update-DR while pending is 1, or with an all-zero mask, changes nothing.
 3. Capture FRAME_CLEAR again until bit 8 reads 0. From that capture on, the
    named streams' bits 7:0 and STATUS bits 19:12 show the clear, unless a
-   later frame has set a bit again.
+   frame has set a bit again whose header was accepted before that capture
+   (see the outcomes below).
 
 The mask is held in the ``tck`` domain and is not reset by ``trst_n``. The
 request crosses to the clk domain as a level with a four-phase handshake,
@@ -497,8 +498,14 @@ The outcome at the ports is stated at the host's read of pending:
   capture that reads pending at 0 is kept, and shows in the next capture of
   STATUS or FRAME_CLEAR that follows its way through the decoder and the
   status return.
-* For a frame whose header is accepted between the Update-DR and that
-  capture, whether its error survives the clear is free.
+* For a frame whose header is accepted before that capture, whether its
+  error survives the clear is free. This holds for frames accepted before
+  the Update-DR too. A frame waiting in the ingest stages, for example
+  behind a codeword that the decoder pads or behind a configuration frame
+  held by a March, reaches its decoder's checks only after it leaves them,
+  and the clear takes down only an error that the decoder has set when the
+  clear arrives. A count mismatch of a frame whose header came before the
+  capture and whose last beat came after it is likewise free.
 * A stream whose bit is 0 in the mask keeps its error bit.
 * Clearing a stream with no error leaves its bit at 0.
 
@@ -508,7 +515,8 @@ clear arrives moves with clock latency and the ingest stages, and it is
 checked by an assertion in the decoder.
 
 The BIST request and a clear are independent. Either can be outstanding
-while the other is written, served or withdrawn.
+while the other is written, served or withdrawn. clk may stop at any point of
+the handshake. The handshake waits and ends when clk runs again.
 
 Resets
 ======
@@ -642,8 +650,8 @@ resource, and what you will observe.
      - See Resets. A request is served at most once and never by a reset alone.
    * - frame-error clear and a new error on one stream (release 1.1)
      - An error in a frame accepted after the host reads pending at 0 is
-       kept. For a frame accepted between the Update-DR and that read the
-       outcome is free. Inside the decoder a set wins over a clear in the
+       kept. For a frame accepted before that read, the Update-DR's own
+       earlier frames included, the outcome is free. Inside the decoder a set wins over a clear in the
        same cycle.
    * - two FRAME_CLEAR writes (release 1.1)
      - A write while pending is 1 is ignored, mask included. Read bit 8
