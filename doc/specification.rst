@@ -922,18 +922,30 @@ config             reload with code B, a column-0 rewrite just before a
                    codeword, a commit after a partial load, a configuration
                    frame while codewords are in flight
 malformed          every header check, early and late last on both frame
-                   kinds, frame-error bits read through the TAP
+                   kinds, frame-error bits read through the TAP. From
+                   release 1.1 also FRAME_CLEAR: one stream cleared at a
+                   time beside bad frames and codewords on the others over
+                   eight phases of ``tck`` against clk, with FRAME_CLEAR
+                   and STATUS read from the first ``tck`` cycle after
+                   pending falls, clk stopped across the acknowledgement,
+                   errors sent after pending reads 0 kept, a clear of a
+                   stream with no error, and a second write while pending
 reset_traffic      ``rst_n`` alone in mid-traffic and in mid-frame with the
-                   host not reset, and an access in the first cycle after
+                   host not reset, and an access in the first cycle after.
+                   From release 1.1 also ``rst_n`` in each phase of a clear
+                   and a clear written in the first cycles after ``rst_n``
 reset_tap          ``trst_n`` alone after zero, one and two requests, each
                    reset alone in each phase of a start and a status transfer,
-                   both at their minimum lengths alone and together
+                   both at their minimum lengths alone and together. From
+                   release 1.1 also ``trst_n`` in each phase of a clear,
+                   with the whole mask or none cleared over six masks
 bist               a passing March, IDCODE and BYPASS, codewords before and
                    after the tables are reloaded
 bist_fault         a fault at address 255, fail reported and done only after
                    the last compare
 bist_traffic       a March requested in mid-traffic, drain and no corrupted
-                   codeword
+                   codeword. From release 1.1 also clears during Marches
+                   and a clear and a BIST request outstanding together
 random             random frames, stalls and channels from a seed
 =================  ============================================================
 
