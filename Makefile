@@ -14,7 +14,7 @@ TOP := build/enc_top
 CORNERS := ss tt ff
 MODES := func shift bist
 
-.PHONY: eco-source eco-layout bench-eco mutants-eco equivalence-eco check-flow-eco signoff-eco \
+.PHONY: eco-picture eco-source eco-layout bench-eco mutants-eco equivalence-eco check-flow-eco signoff-eco \
         own-checks-eco all vectors model-test synth floorplan pdn place cts route final views \
         handoff equivalence check-floorplan check-flow bench mutants early ci signoff pictures \
         signoff-part signoff-top own-checks clean
@@ -259,6 +259,11 @@ pictures: $(PART)/final.odb $(TOP)/final.odb
 	LEVEL=enc_part BUILD=$(PART) PICTURE_STAGE=final PICTURE_KIND=placement PICTURE_WIDTH=1600 PICTURE_FILE=doc/images/enc_part_placement.png $(PNR_PICTURE) flow/enc_part/picture.tcl
 	LEVEL=enc_top BUILD=$(TOP) STAGE=final IMAGE=doc/images/enc_top.png $(PNR_PICTURE) flow/enc_top/picture.tcl
 	LEVEL=enc_top BUILD=$(TOP) STAGE=final PICTURE_KIND=placement PICTURE_WIDTH=2000 IMAGE=doc/images/enc_top_placement.png $(PNR_PICTURE) flow/enc_top/picture.tcl
+
+# Cells that the frame-error clear ECO added, over the released partitions
+eco-picture: $(ECO_LAYOUT)/final.odb
+	$(PYTHON) $(ECO_FLOW)/added_cells.py $(TOP)/final.def $(ECO_LAYOUT)/final.def --out $(ECO_LAYOUT)/added_cells.txt \
+	  --png doc/images/enc_top_frame_clear_cells.png
 
 # SRAM timing views without their own power, for the sign-off command
 SRAM_VIEWS := $(foreach m,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,build/sram_views/$(m).lib)
