@@ -14,7 +14,7 @@ TOP := build/enc_top
 CORNERS := ss tt ff
 MODES := func shift bist
 
-.PHONY: eco-picture eco-source eco-layout bench-eco mutants-eco equivalence-eco check-flow-eco signoff-eco \
+.PHONY: handoff-eco eco-picture eco-source eco-layout bench-eco mutants-eco equivalence-eco check-flow-eco signoff-eco \
         own-checks-eco all vectors model-test synth floorplan pdn place cts route final views \
         handoff equivalence check-floorplan check-flow bench mutants early ci signoff pictures \
         signoff-part signoff-top own-checks clean
@@ -236,6 +236,35 @@ handoff: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS) $(TOP_VIEWS)
 	done
 	ls -l $(HANDOFF)/*
 
+# Hand-off views of the ECO'd top (release 1.1), as the top's, one session
+# a corner, in build/handoff/enc_top_frame_clear
+ECO_VIEWS := $(ECO_LAYOUT)/enc_top.lef $(foreach c,$(CORNERS),$(ECO_LAYOUT)/enc_top_$(c).lib)
+
+$(ECO_LAYOUT)/enc_top_ss.lib $(ECO_LAYOUT)/enc_top.lef &: $(ECO_LAYOUT)/final.odb $(PART_VIEWS) $(TOP_ABSTRACT_STAMP)
+	LEVEL=enc_top BUILD=$(ECO_LAYOUT) CORNER=ss $(PNR) flow/enc_top/abstract.tcl 2>&1 | tee $(ECO_LAYOUT)/abstract_ss.log
+
+$(ECO_LAYOUT)/enc_top_tt.lib: $(ECO_LAYOUT)/final.odb $(PART_VIEWS) $(TOP_ABSTRACT_STAMP)
+	LEVEL=enc_top BUILD=$(ECO_LAYOUT) CORNER=tt $(PNR) flow/enc_top/abstract.tcl 2>&1 | tee $(ECO_LAYOUT)/abstract_tt.log
+
+$(ECO_LAYOUT)/enc_top_ff.lib: $(ECO_LAYOUT)/final.odb $(PART_VIEWS) $(TOP_ABSTRACT_STAMP)
+	LEVEL=enc_top BUILD=$(ECO_LAYOUT) CORNER=ff $(PNR) flow/enc_top/abstract.tcl 2>&1 | tee $(ECO_LAYOUT)/abstract_ff.log
+
+handoff-eco: $(ECO_LAYOUT)/final.odb $(ECO_VIEWS)
+	rm -rf $(HANDOFF)/enc_top_frame_clear
+	out=$(HANDOFF)/enc_top_frame_clear; \
+	mkdir -p $$out; \
+	cp $(ECO_LAYOUT)/final.gds $$out/enc_top.gds; \
+	cp $(ECO_LAYOUT)/final.def $$out/enc_top.def; \
+	cp $(ECO_LAYOUT)/final.v $$out/enc_top.v; \
+	cp $(ECO_LAYOUT)/enc_top.lef $$out/; \
+	for corner in $(CORNERS); do cp $(ECO_LAYOUT)/enc_top_$$corner.lib $$out/; done; \
+	cp $(ECO_LAYOUT)/final.spef $$out/enc_top_ss.spef; \
+	ln $$out/enc_top_ss.spef $$out/enc_top_tt.spef; \
+	ln $$out/enc_top_ss.spef $$out/enc_top_ff.spef; \
+	for mode in $(MODES); do cp constraints/enc_top/$$mode.sdc $$out/; done; \
+	$(PYTHON) scripts/handoff_manifest.py $$out --level enc_top --build $(ECO_LAYOUT) --rules $(RC_RULES)
+	ls -l $(HANDOFF)/enc_top_frame_clear
+
 # Equivalence of the routed netlists with the RTL
 equivalence: $(PART)/final.odb $(TOP)/final.odb
 	$(EQUIVALENCE_FINAL_PART)
@@ -351,7 +380,7 @@ own-checks-eco: eco-layout
 	$(MAKE) check-frame-clear-gates
 	$(MAKE) kill-mutants
 
-signoff: handoff eco-layout
+signoff: handoff handoff-eco
 	status=0; \
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \

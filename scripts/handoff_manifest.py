@@ -17,9 +17,9 @@ class ManifestError(Exception):
     pass
 
 
-def expected_files(level):
+def expected_files(level, build=None):
     """Hand-off name, source in the checkout, and the log of the run that wrote it"""
-    build = f"build/{level}"
+    build = build or f"build/{level}"
     files = [
         (f"{level}.gds", f"{build}/final.gds", f"{build}/finish.log"),
         (f"{level}.def", f"{build}/final.def", f"{build}/finish.log"),
@@ -66,10 +66,10 @@ def extraction_models(rules):
     return len(models)
 
 
-def write_manifest(level, folder, rules):
+def write_manifest(level, folder, rules, build=None):
     commit = describe_tree()
     rows = []
-    for name, source, log in expected_files(level):
+    for name, source, log in expected_files(level, build):
         copy = folder / name
         original = ROOT / source
         print(f"manifest {level}: {name}", flush=True)
@@ -116,9 +116,10 @@ def main():
     parser.add_argument("folder", type=Path, help="hand-off folder of the level")
     parser.add_argument("--level", required=True, choices=["enc_part", "enc_top"])
     parser.add_argument("--rules", type=Path, required=True, help="extraction rules that the finish stage used")
+    parser.add_argument("--build", help="build folder of the level's layout (default build/LEVEL)")
     arguments = parser.parse_args()
     try:
-        write_manifest(arguments.level, arguments.folder, arguments.rules)
+        write_manifest(arguments.level, arguments.folder, arguments.rules, arguments.build)
     except (ManifestError, OSError) as error:
         print(f"manifest error: {error}", file=sys.stderr)
         return 1
