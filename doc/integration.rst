@@ -34,7 +34,10 @@ Hand-off views
 ``make handoff`` builds the views from a clean checkout into
 ``build/handoff/enc_top`` and ``build/handoff/enc_part``. Both levels are
 delivered, so that you can time the top flat with the partitions' netlists
-and parasitics.
+and parasitics. ``make handoff-eco`` builds release 1.1's top, the ECO'd top
+with FRAME_CLEAR, into ``build/handoff/enc_top_frame_clear`` with the same
+files. Release 1.1 keeps release 1.0's partition views, pins, pin order,
+outline and partition placement, so only the top's views change.
 
 ============  ==========================  ==============================================
 View          Files in each level folder  Content
@@ -197,7 +200,9 @@ every codeword. Load each stream before you send codewords on it:
 
 If a configuration-valid bit stays at 0, a frame was rejected or cut short.
 The stream's frame-error bit in STATUS bits 19:12 tells you which stream, and
-it stays set until ``rst_n``. Send the whole load again.
+in release 1.0 it stays set until ``rst_n``. From release 1.1 you can clear
+it through the TAP instruction FRAME_CLEAR without a reset (interface
+document, section FRAME_CLEAR). Send the whole load again.
 
 To change part of the tables later, send the frames between codewords and
 then a commit whose count is the sum of their beat counts. Codewords that
@@ -333,5 +338,6 @@ M4.W.3               multiple of the minimum width), 27,380 markers, every one
 ===================  ==========================================================
 
 The partition is signed off. The top is not signed off while this item is
-open. Seven mutants that no test kills and no proof has settled are listed
-with their reasons in ``runs/mutants.rst``.
+open. Release 1.1's ECO'd top has the same open item (27,003 markers in its
+whole run, all on the SRAM supply bars) and no other. Release 1.1 settles the
+seven mutants that release 1.0 left open (``runs/mutants.rst``).
