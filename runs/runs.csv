@@ -27,3 +27,5 @@ date,commit,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,re
 2026-12-26,218b90c,both,CI from a clean clone,final,,,,,,,,runs/signoff_third.rst
 2026-12-26,b5d5144,enc_top_frame_clear,ECO bring-up runs 1 to 13 on release 1.0's routed top,eco_repaired,12.4,0,7.7 FF,0,0,6524,47049,runs/enc_top/frame_clear_eco.rst
 2026-12-26,a21b7ff,enc_top_frame_clear,ECO whole sign-off without the FRAME_CLEAR bench cases,final,16.1,0,7.1 FF,0,27003 (M4.W.3),6524,47049,runs/enc_top/frame_clear_eco.rst
+2026-12-26,e6d3e34,enc_top_frame_clear,ECO whole sign-off with the FRAME_CLEAR bench cases,final,16.1,0,7.1 FF,0,27003 (M4.W.3),6524,47049,runs/enc_top/frame_clear_eco.rst
+2026-12-26,64c0810,all,CI from a clean clone with the ECO added,final,,,,,,,,runs/enc_top/frame_clear_eco.rst

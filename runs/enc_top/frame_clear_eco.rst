@@ -189,3 +189,40 @@ Two things were found that the checks above do not settle:
   difference. A value of 3 is caught by the runs that stop clk across the
   acknowledgement. A proof inside the design would be needed for 9 and was
   not made.
+
+Sign-off runs
+-------------
+
+Both whole runs of ``signoff/enc_top_frame_clear.toml`` ran with six jobs
+on the same layout: the ECO's stages of commit a21b7ff on the clean build of
+release 1.0, rebuilt from commit e6d3e34 into a DEF and netlist identical
+to the byte. The first ran before the FRAME_CLEAR cases joined the bench,
+the second with them. The top's landing-load run (``make landing-ir-eco``)
+read the second run's power.
+
+==========================  ===================  ===================  =================
+Figure                      Release 1.0 top      ECO, first run       ECO, second run
+                            (8960d86)            (a21b7ff)            (e6d3e34)
+==========================  ===================  ===================  =================
+setup, every mode, SS       +16.3 ps             +16.1 ps             +16.1 ps
+hold, SS, TT and FF         +7.2 ps              +7.1 ps              +7.1 ps
+static drop VDD / VSS       12.8 / 13.3 mV       12.8 / 13.3 mV       12.8 / 13.3 mV
+landing-load drop           7.0 / 6.5 mV         not run              6.97 / 6.50 mV
+power at the virus load     582.7 mW             583.0 mW             583.0 mW
+top cells (standard)        46,739               47,049               47,049
+mutants (all / control)     26/30, 18/20         25/30 (fail)         27/30, 18/20
+bench and gatesim           pass                 pass, no             pass
+                                                 FRAME_CLEAR case
+drc M4.W.3 markers          27,380               27,003               27,003
+verdict                     OPEN                 FAIL (mutants,       OPEN (drc)
+                                                 drc)
+==========================  ===================  ===================  =================
+
+The first run's mutant check caught 25 of 30, since its bench had no
+FRAME_CLEAR case and the new logic's mutants survived. With the cases,
+every new-logic mutant is caught. In both runs the ir check solved VSS
+twice, as in release 1.0: an intermediate file read 16.1 mV, and the judged
+figure is 13.3 mV. The second run took 2 h 43 min with six jobs, with CI
+running beside it for its first hour. Every one of its 27,003 M4.W.3 markers
+lies on an SRAM supply bar inside a partition (``make
+check-sram-markers-eco``).
