@@ -17,7 +17,7 @@ MODES := func shift bist
 .PHONY: handoff-eco eco-picture eco-source eco-layout bench-eco mutants-eco equivalence-eco check-flow-eco signoff-eco \
         own-checks-eco all vectors model-test synth floorplan pdn place cts route final views \
         handoff equivalence check-floorplan check-flow bench mutants early ci signoff pictures \
-        signoff-part signoff-top own-checks clean
+        signoff-part signoff-top own-checks own-checks-all clean
 
 all: final views handoff
 
@@ -338,7 +338,10 @@ ci:
 	$(MAKE) check-flow-eco equivalence-eco
 
 # Whole sign-off of every level from a clean checkout, then the project's own
-# checks on the routed layout. The partition's run must pass before the top's.
+# checks on the routed layout. The partition's run must pass before the tops'
+# runs, which read it. The own checks run beside the partition's run, and the
+# two tops' runs (release 1.0 and the ECO'd top) side by side; each part's
+# output is printed when it ends.
 # A run after a change that moves the main figures takes SIGNOFF_FLAGS=--record,
 # which writes them to runs/signoff.csv for later runs to be held to.
 SIGNOFF_JOBS ?= 4
@@ -382,13 +385,18 @@ own-checks-eco: eco-layout
 
 signoff: handoff handoff-eco
 	status=0; \
-	$(MAKE) signoff-part || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) -k -j2 -Orecurse signoff-part own-checks-all || status=1; \
+	$(MAKE) -k -j2 -Orecurse signoff-top signoff-eco || status=1; \
 	$(MAKE) ir-maps virus-activity landing-ir handoff-timing check-sram-markers || status=1; \
 	$(MAKE) landing-ir-eco check-sram-markers-eco || status=1; \
+	exit $$status
+
+# Both tops' own checks, one after the other, since they share the
+# partition's check netlist
+own-checks-all:
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 clean:
