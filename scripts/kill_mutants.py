@@ -30,6 +30,9 @@ CASES = {
     "14": {"patch": "tests/cases/mutant_part_14.patch", "level": "enc_top", "bench": "release"},
     "26": {"patch": "tests/cases/mutant_top_26.patch", "level": "enc_part", "bench": "tests/gate_shift_part_tb.sv",
            "top": "gate_shift_part_tb", "pass": "GATE_SHIFT PASS", "fail": "GATE_SHIFT FAIL"},
+    "1.1-24": {"patch": "tests/cases/mutant_eco_24.patch", "level": "enc_top",
+               "bench": "tests/frame_clear_handshake_tb.sv", "top": "frame_clear_handshake_tb",
+               "pass": "FRAME_CLEAR_HANDSHAKE PASS", "fail": "FRAME_CLEAR_HANDSHAKE FAIL"},
 }
 
 ERROR_LINE = re.compile(r"^(ERROR|%Error)\b|Assertion failed")
