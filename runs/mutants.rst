@@ -286,11 +286,18 @@ It was run in the simulator on commit a71b813 with the RTL patch alone,
 before the bench patch existed, and again on commit 3a9ea76 with all three
 patches (175 s), with the same result.
 
+Case ``1.1-24`` is mutant 24 of the second draw (``--seed 2``) on the ECO's
+configuration, the handshake's round-trip count loaded with 9 (see
+Frame-error clear ECO on the released top, section Verification of the
+change). ``make kill-mutants`` passed all three cases on commit 02a6f43
+with two threads in 172 s.
+
 ======  ============================  ===============  ===============
 Mutant  Bench                         Original         Mutant
 ======  ============================  ===============  ===============
 14      ``enc_top_tb``, all 12 runs   12 pass          12 fail
 26      ``gate_shift_part_tb``        pass             fail
+1.1-24  ``frame_clear_handshake_tb``  pass             fail
 ======  ============================  ===============  ===============
 
 The sign-off's bench and mutant checks were run again at both levels on

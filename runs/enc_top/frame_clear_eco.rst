@@ -183,12 +183,19 @@ Two things were found that the checks above do not settle:
   expects the stricter rule stays in the testbench behind
   ``+frame_clear_held``, outside the twelve runs, and fails there for all
   eight streams (``frame error bits 11011111, expected 11011110``).
-* With a second mutant draw (``--seed 2``), the handshake's round-trip
-  constant changed from 11 to 9 survives. The acknowledgement then still
-  rises one cycle after the status return, and no port shows the
-  difference. A value of 3 is caught by the runs that stop clk across the
-  acknowledgement. A proof inside the design would be needed for 9 and was
-  not made.
+* With a second mutant draw (``--seed 2``), mutant 24 survives. It loads
+  the handshake's round-trip count with 9 instead of 11, so the
+  acknowledgement rises two clk cycles early, still one cycle after the
+  status return, and no port of the top shows the difference. A value of 3
+  is caught by the runs that stop clk across the acknowledgement. The unit
+  testbench ``tests/frame_clear_handshake_tb.sv`` now kills it in ``make
+  kill-mutants`` (case ``1.1-24``). It drives ``enc_frame_clear`` alone
+  through the phases and both resets of the interface's FRAME_CLEAR
+  section, and requires the acknowledgement 12 clk cycles after the clear.
+  On commit 02a6f43 the original passed and the mutant failed every
+  handshake with the acknowledgement 10 cycles after the clear. The
+  sign-off's mutant check runs only the release bench, so its seed-2 draw
+  will still list the mutant. That draw was not run again.
 
 Sign-off runs
 -------------
