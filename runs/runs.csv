@@ -29,3 +29,6 @@ date,commit,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,re
 2026-12-26,a21b7ff,enc_top_frame_clear,ECO whole sign-off without the FRAME_CLEAR bench cases,final,16.1,0,7.1 FF,0,27003 (M4.W.3),6524,47049,runs/enc_top/frame_clear_eco.rst
 2026-12-26,e6d3e34,enc_top_frame_clear,ECO whole sign-off with the FRAME_CLEAR bench cases,final,16.1,0,7.1 FF,0,27003 (M4.W.3),6524,47049,runs/enc_top/frame_clear_eco.rst
 2026-12-26,64c0810,all,CI from a clean clone with the ECO added,final,,,,,,,,runs/enc_top/frame_clear_eco.rst
+2026-12-27,d62aea9,enc_part,make signoff from a clean checkout,final,37.9,0,9.1 FF,0,0,7605,52461,runs/signoff_release_1_1.rst
+2026-12-27,d62aea9,enc_top,make signoff from a clean checkout,final,16.3,0,7.2 FF,0,27380 (M4.W.3),6482,46739,runs/signoff_release_1_1.rst
+2026-12-27,d62aea9,enc_top_frame_clear,make signoff from a clean checkout,final,16.1,0,7.1 FF,0,27003 (M4.W.3),6524,47049,runs/signoff_release_1_1.rst

@@ -233,3 +233,9 @@ figure is 13.3 mV. The second run took 2 h 43 min with six jobs, with CI
 running beside it for its first hour. Every one of its 27,003 M4.W.3 markers
 lies on an SRAM supply bar inside a partition (``make
 check-sram-markers-eco``).
+
+A third whole run came from one ``make signoff`` of commit d62aea9 from a
+clean checkout, with four jobs and beside the top's own run. The ECO's
+stages rebuilt the same DEF and netlist, and the run read SIGNOFF OPEN with
+31 items passed, drc M4.W.3 (27,003 markers) open, and every figure as in
+the second run, which its record item checked (``runs/signoff_release_1_1.rst``).
