@@ -109,10 +109,25 @@ The hand-off timing check reads the top's views of release 1.0 only, and
 Release runs
 ------------
 
+``signoff run --release`` of the partition on the clean build of this run
+(commit d62aea9, four jobs, 48 minutes)::
+
+    SIGNOFF PASS enc_part: 30 passed; not applicable: frozen, antenna, levels, faults
+
 A first release run of the ECO'd top, started beside ``make signoff`` on the
 earlier build of the same layout, was stopped after 80 minutes, when the
 three whole runs together left under 1 GB of the machine's 47 GB free. It
-was started again once the top's run had ended.
+was started again when the top's run was ending, on the same earlier build,
+from commit 9647cb6 (six jobs, 2 h 13 min)::
+
+    SIGNOFF FAIL enc_top_frame_clear (not signed off): 31 passed; failed: drc; not applicable: antenna, faults
+    FAIL  drc          3 of 4 items passed
+            fail rule/M4.W.3: 27003 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+    PASS  goals        8 of 8 items passed
+    PASS  record       19 of 19 items passed
+
+A release allows no open item, so the M4.W.3 item fails it. Every other
+item passed, the frozen check, the goals and the record included.
 
 Release 1.0's release run of the top (commit 8960d86,
 ``runs/signoff_third.rst``) stands for the top, since its configuration and
