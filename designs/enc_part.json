@@ -39,6 +39,7 @@
       "rtl/common/enc_sync.sv",
       "rtl/common/enc_reset_sync.sv",
       "rtl/top/enc_bist_sequencer.sv",
+      "rtl/top/enc_frame_clear.sv",
       "rtl/top/enc_frame_decoder.sv",
       "rtl/top/enc_header_check.sv",
       "rtl/top/enc_ingest.sv",

@@ -22,6 +22,7 @@
     "rtl/part/enc_tag_queue.sv",
     "rtl/part/enc_part.sv",
     "rtl/top/enc_bist_sequencer.sv",
+    "rtl/top/enc_frame_clear.sv",
     "rtl/top/enc_frame_decoder.sv",
     "rtl/top/enc_header_check.sv",
     "rtl/top/enc_ingest.sv",

@@ -157,21 +157,11 @@ prove-mutants:
 	$(PYTHON) scripts/prove_mutants.py --self-test
 	$(PYTHON) scripts/prove_mutants.py
 
-# Landing-load IR and the SRAM markers of the ECO'd top
-.PHONY: landing-ir-eco check-sram-markers-eco
-landing-ir-eco:
-	$(MAKE) landing-ir TOP_FINAL_DEF=build/eco/frame_clear/layout/final.def \
-	  SIGNOFF_OUT_TOP=build/signoff/enc_top_frame_clear LANDING_IR_OUT=build/checks/eco/landing_ir
-
-check-sram-markers-eco:
-	$(MAKE) check-sram-markers TOP_FINAL_DEF=build/eco/frame_clear/layout/final.def \
-	  SIGNOFF_OUT_TOP=build/signoff/enc_top_frame_clear
-
-# FRAME_CLEAR from the TAP on the ECO's routed netlist, with the routed
+# FRAME_CLEAR from the TAP on the routed top netlist, with the routed
 # partition in all eight places: a bad frame first on every stream, then
 # clears that must take down exactly the streams named
-ECO_TOP_NETLIST ?= build/eco/frame_clear/layout/final.v
-FRAME_CLEAR_GATES = $(PYTHON) scripts/check_frame_clear_gates.py --top-netlist $(ECO_TOP_NETLIST) \
+FRAME_CLEAR_TOP_NETLIST ?= build/enc_top/final.v
+FRAME_CLEAR_GATES = $(PYTHON) scripts/check_frame_clear_gates.py --top-netlist $(FRAME_CLEAR_TOP_NETLIST) \
   --part-netlist $(BIST_PART_NETLIST) --simulator '$(CHECK_SIMULATOR)'
 
 .PHONY: check-frame-clear-gates
@@ -179,7 +169,7 @@ check-frame-clear-gates:
 	$(FRAME_CLEAR_GATES) --self-test
 	$(FRAME_CLEAR_GATES)
 
-# Mutants killed on mutated copies of the RTL with the release 1.1 patches
+# Mutants killed on mutated copies of the RTL
 .PHONY: kill-mutants
 kill-mutants:
 	$(PYTHON) scripts/kill_mutants.py --simulator '$(CHECK_SIMULATOR)'

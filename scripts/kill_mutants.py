@@ -17,11 +17,6 @@ ROOT = Path(__file__).resolve().parent.parent
 WORK = ROOT / "build" / "checks" / "mutants"
 TIME_LIMIT_S = 300
 
-# Release 1.1 patches in the order they apply. The change's own RTL and bench
-# patches are optional while they are written; the bench's checks are not.
-ECO = ROOT / "eco" / "frame_clear"
-ECO_PATCHES = [("rtl.patch", False), ("tb.patch", False), ("tb_mutants.patch", True)]
-
 SRAM_MODELS = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_128x64.sv"]
 
 # Each mutant with its patch and the bench that kills it. A release bench
@@ -46,21 +41,13 @@ def design(level, root=ROOT):
 
 
 def prepare_copy(folder, mutant_patch):
-    """Copy the release RTL, bench, design files and cases, and apply the release 1.1 patches and the mutation."""
+    """Copy the RTL, bench, design files and cases, and apply the mutation."""
     if folder.exists():
         shutil.rmtree(folder)
     for part in ("rtl", "tb", "designs", "tests"):
         shutil.copytree(ROOT / part, folder / part)
 
     patches = []
-    for name, required in ECO_PATCHES:
-        path = ECO / name
-        if path.exists():
-            patches.append(path)
-        elif required:
-            raise CheckError(f"missing {path.relative_to(ROOT)}")
-        else:
-            print(f"  note: {path.relative_to(ROOT)} not present, its files are taken as released")
     if mutant_patch:
         patches.append(ROOT / mutant_patch)
 

@@ -68,6 +68,17 @@ from = ["status_east", "u_tap.bist_request", "u_tap.gap_stress"]
 reason = "The status levels cross from clk to tck, and the BIST request and gap stress levels from tck to clk, each bit through its own two-flop synchronizer at the east edge. Each is a level that holds for many cycles of both clocks."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.clear_request", "u_frame_clear.acknowledge"]
+reason = "The frame-error clear request crosses from tck to clk and its acknowledgement back, each a level of a four-phase handshake through its own two-flop synchronizer beside the BIST request's. Each level holds until the other side has seen it."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.clear_mask"]
+gated_by = ["u_frame_clear.u_request_sync.q"]
+reason = "The clear mask is held in the tck domain and loads only at an Update-DR with no clear pending, so it is stable from before the request rises until the handshake ends. The clk side takes it once, in the cycle after the synchronized request rises."
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 reason = "rst_n is asynchronous and reaches only the reset synchronizers, which assert at once and release on the second clk edge."

@@ -5,13 +5,27 @@
 # its own name and location rather than swapped in place. SE goes to the
 # scan enable net. SI takes the flop's own QN until the chains are
 # stitched, so no tie cells are placed only to be removed again.
-proc swap_scan_flops {scan_enable_net} {
+# Flops whose names match an entry of keep_out stay as they are.
+proc swap_scan_flops {scan_enable_net {keep_out {}}} {
   set db [ord::get_db]
   set swapped 0
   set skipped {}
+  set kept 0
   foreach inst [[block] getInsts] {
     set old_master [$inst getMaster]
     set old_name [$old_master getName]
+    if {[llength $keep_out] > 0 && [regexp {^DFF} $old_name]} {
+      set keep 0
+      foreach pattern $keep_out {
+        if {[string match $pattern [$inst getName]]} {
+          set keep 1
+        }
+      }
+      if {$keep} {
+        incr kept
+        continue
+      }
+    }
     if {![regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_(R|L|SL)$} $old_name -> edge drive vt]} {
       if {[regexp {^(DFF|ASYNC_DFF)} $old_name]} {
         lappend skipped "[$inst getName] ($old_name)"
@@ -56,7 +70,7 @@ proc swap_scan_flops {scan_enable_net} {
     incr swapped
   }
 
-  puts "scan swap: $swapped flops swapped, [llength $skipped] left without a scan twin"
+  puts "scan swap: $swapped flops swapped, $kept kept out of the chains, [llength $skipped] left without a scan twin"
   foreach item $skipped {
     puts "  not swapped: $item"
   }

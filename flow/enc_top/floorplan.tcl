@@ -177,9 +177,10 @@ place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer -co
 
 # Swap the flops for scan flops
 # Swap before fencing, because the swap rebuilds each flop and a rebuilt
-# flop leaves its group.
+# flop leaves its group. The TAP stays off the chains, and its clear mask,
+# the one tck register without trst_n, is kept out by name.
 source flow/common/scan_swap.tcl
-swap_scan_flops [[block] findNet scan_en]
+swap_scan_flops [[block] findNet scan_en] {u_tap.*}
 
 # Fence a group of registers into a box
 # The fence holds a slice at its edge, where the placer would otherwise

@@ -21,6 +21,7 @@ module enc_frame_decoder (
   output logic [9:0]  cfg_address,
   output logic [63:0] cfg_data,
 
+  input  logic        frame_clear,
   output logic        frame_error
 );
 
@@ -55,6 +56,7 @@ module enc_frame_decoder (
   logic [11:0]           remaining;
   logic                  final_payload;
   logic                  final_config;
+  logic                  frame_set;
 
   logic                  emit_valid;
   logic                  emit_ready;
@@ -135,12 +137,15 @@ module enc_frame_decoder (
     local_rst_n <= rst_n;
   end
 
-  // Step the frame state
+  // Step the frame state. A clear takes the error bit down unless a set in the same cycle keeps it.
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       state <= STATE_HEADER;
       frame_error <= 1'b0;
     end else begin
+      if (frame_clear) begin
+        frame_error <= 1'b0;
+      end
       case (state)
         STATE_HEADER: begin
           if (take) begin
@@ -197,6 +202,18 @@ module enc_frame_decoder (
       endcase
     end
   end
+
+  // Check that a set in the cycle of a clear wins
+  always_comb begin
+    case (state)
+      STATE_HEADER: frame_set = take & (beat_last | (~beat_codeword_ok & ~beat_config_ok));
+      STATE_CODEWORD: frame_set = take & (final_payload ^ beat_last);
+      STATE_CONFIG: frame_set = take & (final_config ^ beat_last);
+      default: frame_set = 1'b0;
+    endcase
+  end
+
+  assert property (@(posedge clk) disable iff (!local_rst_n) frame_clear && frame_set |=> frame_error);
 
   // Load the header fields and count beats
   always_ff @(posedge clk) begin

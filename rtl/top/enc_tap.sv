@@ -9,7 +9,11 @@ module enc_tap (
 
   input  logic [35:0] status,
   output logic        bist_request,
-  output logic        gap_stress
+  output logic        gap_stress,
+
+  input  logic        clear_acknowledge,
+  output logic        clear_request,
+  output logic [7:0]  clear_mask
 );
 
   typedef enum logic [3:0] {
@@ -34,6 +38,7 @@ module enc_tap (
   localparam logic [3:0]  IDCODE = 4'b0001;
   localparam logic [3:0]  BIST_CONTROL = 4'b0010;
   localparam logic [3:0]  STATUS = 4'b0011;
+  localparam logic [3:0]  FRAME_CLEAR = 4'b0100;
   localparam logic [31:0] IDCODE_VALUE = 32'h1C5A_3001;
 
   tap_state_t  state;
@@ -42,8 +47,12 @@ module enc_tap (
   logic [3:0]  instruction_shift;
   logic [35:0] data_shift;
   logic        served;
+  logic        clear_pending;
 
   assign served = status[3];
+
+  // A clear is pending from its Update-DR until the acknowledgement has fallen again
+  assign clear_pending = clear_request | clear_acknowledge;
 
   // Follow TMS through the controller states
   always_comb begin
@@ -110,6 +119,7 @@ module enc_tap (
         IDCODE: data_shift <= {4'd0, IDCODE_VALUE};
         BIST_CONTROL: data_shift <= {34'd0, gap_stress, bist_request};
         STATUS: data_shift <= status;
+        FRAME_CLEAR: data_shift <= {27'd0, clear_pending, status[19:12]};
         default: data_shift <= 36'd0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -117,6 +127,7 @@ module enc_tap (
         IDCODE: data_shift[31:0] <= {tdi, data_shift[31:1]};
         BIST_CONTROL: data_shift[1:0] <= {tdi, data_shift[1]};
         STATUS: data_shift <= {tdi, data_shift[35:1]};
+        FRAME_CLEAR: data_shift[8:0] <= {tdi, data_shift[8:1]};
         default: data_shift[0] <= tdi;
       endcase
     end
@@ -133,6 +144,26 @@ module enc_tap (
       gap_stress <= data_shift[1];
     end else if (served) begin
       bist_request <= 1'b0;
+    end
+  end
+
+  // Raise the clear request on the falling edge in Update-DR, then withdraw it once acknowledged. A write
+  // while a clear is pending, or with no stream named, is ignored.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      clear_request <= 1'b0;
+    end else if (state == UPDATE_DR && instruction == FRAME_CLEAR && !clear_pending && |data_shift[7:0]) begin
+      clear_request <= 1'b1;
+    end else if (clear_acknowledge) begin
+      clear_request <= 1'b0;
+    end
+  end
+
+  // Hold the mask through trst_n. It loads only with pending at 0, so the clk side never samples it
+  // while it changes.
+  always_ff @(negedge tck) begin
+    if (state == UPDATE_DR && instruction == FRAME_CLEAR && !clear_pending && |data_shift[7:0]) begin
+      clear_mask <= data_shift[7:0];
     end
   end
 

@@ -150,6 +150,9 @@ module enc_top (
   // The farthest partition is about 360 um from the BIST sequencer at the die centre
   localparam int LINK_STAGES = 2;
 
+  // Decoder 0 is about 850 um from the east edge, at most 250 um a stage
+  localparam int CLEAR_STAGES = 4;
+
   logic         rst_sync_n;
   logic [7:0]   stream_port_rst_n;
   logic [7:0]   channel_port_rst_n;
@@ -235,6 +238,13 @@ module enc_top (
   logic [35:0]  status_middle;
   logic [35:0]  status_east;
   logic [35:0]  status_tck;
+
+  logic         tck_clear_request;
+  logic [7:0]   tck_clear_mask;
+  logic         tck_clear_acknowledge;
+  logic         clear_acknowledge;
+  logic [7:0]   clear_east;
+  logic [7:0]   frame_clear;
 
   logic         rr_valid;
 
@@ -324,6 +334,7 @@ module enc_top (
       .cfg_target   (cfg_target[k]),
       .cfg_address  (cfg_address[k]),
       .cfg_data     (cfg_data[k]),
+      .frame_clear  (frame_clear[k]),
       .frame_error  (frame_error[k])
     );
   end
@@ -445,15 +456,50 @@ module enc_top (
   );
 
   enc_tap u_tap (
-    .tck          (tck),
-    .trst_n       (trst_n),
-    .tms          (tms),
-    .tdi          (tdi),
-    .tdo          (tdo),
-    .status       (status_tck),
-    .bist_request (tck_bist_request),
-    .gap_stress   (tck_gap_stress)
+    .tck               (tck),
+    .trst_n            (trst_n),
+    .tms               (tms),
+    .tdi               (tdi),
+    .tdo               (tdo),
+    .status            (status_tck),
+    .bist_request      (tck_bist_request),
+    .gap_stress        (tck_gap_stress),
+    .clear_acknowledge (tck_clear_acknowledge),
+    .clear_request     (tck_clear_request),
+    .clear_mask        (tck_clear_mask)
   );
+
+  // Serve frame-error clears at the east edge
+  enc_frame_clear u_frame_clear (
+    .clk         (clk),
+    .rst_n       (rst_control_n),
+    .tck_request (tck_clear_request),
+    .tck_mask    (tck_clear_mask),
+    .acknowledge (clear_acknowledge),
+    .clear       (clear_east)
+  );
+
+  enc_sync #(
+    .WIDTH(1)
+  ) u_clear_acknowledge_sync (
+    .clk   (tck),
+    .rst_n (trst_n),
+    .d     (clear_acknowledge),
+    .q     (tck_clear_acknowledge)
+  );
+
+  // Carry each stream's clear along the spine, through the same number of stages to every decoder. The
+  // stages have no reset. The clear register ahead of them is held at 0 in reset, so they empty within
+  // four cycles, far inside the shortest rst_n, and a long reset net along the spine is avoided.
+  for (genvar k = 0; k < 8; k++) begin : g_clear
+    logic [CLEAR_STAGES-1:0] stage;
+
+    always_ff @(posedge clk) begin
+      stage <= {stage[CLEAR_STAGES-2:0], clear_east[k]};
+    end
+
+    assign frame_clear[k] = stage[CLEAR_STAGES-1];
+  end
 
   // Pass the read-return bus through
   enc_read_return u_read_return (
