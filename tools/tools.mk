@@ -54,12 +54,7 @@ define EQUIVALENCE_BAD_PART
 $(EQUIVALENCE) --layout --self-test enc_part build/enc_part/final.v
 endef
 
-# Patched top of the frame-error clear ECO, from its copy of the RTL
-define SYNTH_ECO_TOP
-gatesyn $(SYNTH_SCRIPT) enc_top $(ECO)/synth $(SYNTH_THREADS) $(addprefix $(ECO)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO)/designs/enc_top.json"))["files"]))'))
-endef
-
-# The ECO's routed netlist against the patched RTL
-define EQUIVALENCE_ECO
-$(EQUIVALENCE) --layout --rtl-root $(ECO) --synth $(ECO)/synth --work build/equivalence/enc_top_frame_clear enc_top $(ECO_LAYOUT)/final.v
+# The folded top's synthesized netlist against release 1.1's patched RTL
+define EQUIVALENCE_RELEASE_1_1
+$(EQUIVALENCE) --rtl-root $(RELEASE_1_1_RTL) --work build/equivalence/release_1_1_fold enc_top build/enc_top/1_synth.v
 endef
