@@ -69,10 +69,11 @@ ir-maps:
 	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT_PART) --out build/checks/ir
 	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT_TOP) --lef $(PART_LEF) --out build/checks/ir
 
-# Gap SRAM and tree activity of the partition at the virus workload
+# Activity that the virus workload must reach at both levels
 virus-activity:
 	$(PYTHON) scripts/virus_activity.py --self-test
-	$(PYTHON) scripts/virus_activity.py $(SIGNOFF_OUT_PART) --out build/checks/activity/enc_part_virus_activity.txt
+	$(PYTHON) scripts/virus_activity.py --level enc_part $(SIGNOFF_OUT_PART) --out build/checks/activity/enc_part_virus_activity.txt
+	$(PYTHON) scripts/virus_activity.py --level enc_top $(SIGNOFF_OUT_TOP) --out build/checks/activity/enc_top_virus_activity.txt
 
 
 # Hand-off timing

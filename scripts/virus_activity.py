@@ -1,31 +1,57 @@
 #!/usr/bin/env python3
-"""Gap SRAM and tree activity at the virus workload"""
+"""Virus workload activity checks"""
 
 import argparse
 import csv
 import re
 import signal
 import sys
+from collections import namedtuple
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TIME_LIMIT_S = 600
 CLOCK_PORT = "clk"
-GAP_SRAM = re.compile(r"^u_gap\d+\.u_sram$")
+LEVELS = ("enc_part", "enc_top")
+GAP_SRAM = re.compile(r"^u_gap(\d+)\.u_sram$")
 GAP_MULTIPLIER = "u_gap_multiplier."
-TREE_REGISTER = re.compile(r"^u_gap_multiplier\.partial\[\d+\]")
+TREE_REGISTER = re.compile(r"^u_gap_multiplier\.partial\[(\d+)\]")
+READ_RETURN_REGISTER = re.compile(r"^u_read_return\.(west_data|middle_data|out_data)\[(\d+)\]")
+INGEST_REGISTER = re.compile(r"^g_stream\[(\d+)\]\.u_ingest\.g_stage\[(\d+)\]\.u_slice\.(out_data|skid_data)\[(\d+)\]")
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out"}
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
-# A read needs the enable high and the write enable low in the same cycle
-READ_EVERY_CYCLE = 0.95
-# New random data in every cycle toggles a register output 0.5 times a cycle
-TREE_SWITCHING = 0.4
+Sizes = namedtuple("Sizes", "gap_srams tree_registers read_return_bits streams stream_bits")
+DESIGN_SIZES = Sizes(gap_srams=4, tree_registers=128, read_return_bits=320, streams=8, stream_bits=64)
+
+# The sign-off window is about 1,150 cycles, so a single cycle without a
+# read or without an SRAM clock edge takes the duty below this
+READ_EVERY_CYCLE = 0.9995
+
+# New random data toggles a register about 0.5 times a cycle, but the tree
+# registers of the release runs spread from 0.34 to 0.75. Each one must
+# exceed the 64/288 = 0.22 that a register loaded only in the gap phase can
+# reach, and the group must keep the mean of 0.4 that the table always used.
+TREE_LEAST = 0.25
+TREE_MEAN = 0.4
+
+# Every read-return bit is inverted in every cycle, and the window's edges
+# cost less than one toggle in a thousand
+READ_RETURN_LEAST = 0.99
+
+# Toggles a cycle over accepted beats a cycle. The header beat of each
+# codeword need not change a bit on the way in or out, which is 2 of the
+# 257 beats of a codeword interval.
+BEAT_LOW = 0.98
+BEAT_HIGH = 1.02
 
 
 class ActivityError(Exception):
     pass
+
+
+Result = namedtuple("Result", "key title passed figure")
 
 
 # Inputs
@@ -200,6 +226,21 @@ def fan_out_cone(instances, sinks, start_nets):
     return cone
 
 
+def sequential_matches(instances, pattern):
+    found = []
+    for name, (cell, pins) in instances.items():
+        match = pattern.match(name)
+        if match and is_sequential(cell, pins):
+            found.append((match, name))
+    return found
+
+
+def missing_indices(indices, count):
+    absent = [index for index in range(count) if index not in indices]
+    shown = ", ".join(str(index) for index in absent[:4])
+    return shown + (", ..." if len(absent) > 4 else "")
+
+
 # Figures
 
 class Rates:
@@ -207,12 +248,14 @@ class Rates:
         self.activity = activity
         self.cycle_rate = cycle_rate
 
-    def pin(self, instance, pin):
-        key = f"{instance}.{pin}"
-        if key not in self.activity:
-            raise ActivityError(f"no activity for {key}")
-        rate, duty = self.activity[key]
+    def port(self, name):
+        if name not in self.activity:
+            raise ActivityError(f"no activity for {name}")
+        rate, duty = self.activity[name]
         return rate / self.cycle_rate, duty
+
+    def pin(self, instance, pin):
+        return self.port(f"{instance}.{pin}")
 
     def bus(self, instance, pin, width):
         return [self.pin(instance, f"{pin}[{bit}]") for bit in range(width)]
@@ -228,87 +271,111 @@ def mean(values):
     return sum(values) / len(values) if values else 0.0
 
 
-def cone_figures(rates, instances, power, cone, title):
-    toggles = [rates.cell_output(name, instances[name][1]) for name in cone]
-    watts = sum(power_of(power, name) for name in cone)
-    return (f"  {title:<34} {len(cone):>6}  {mean(toggles):>8.3f}  "
-            f"{sum(1 for value in toggles if value == 0):>6}  {1000 * watts:>8.3f}")
-
-
 def power_of(power, name):
     if name not in power:
         raise ActivityError(f"no power for {name}")
     return power[name]
 
 
-def report(activity_path, netlist_path, power_path, clock):
-    print(f"reading {activity_path}", flush=True)
-    activity = read_activity(activity_path)
-    print(f"  {len(activity)} pins and ports", flush=True)
-    print(f"reading {netlist_path}", flush=True)
-    instances = read_netlist(netlist_path)
-    print(f"  {len(instances)} instances", flush=True)
-    print(f"reading {power_path}", flush=True)
-    power = read_power(power_path)
-    print(f"  {len(power)} instances with power", flush=True)
+def group_watts(power, names):
+    return sum(power_of(power, name) for name in names)
 
-    # Count cycles of the clock port, two transitions each
-    if clock not in activity:
-        raise ActivityError(f"no activity for the clock port {clock}")
-    cycle_rate = activity[clock][0] / 2
-    if cycle_rate <= 0:
-        raise ActivityError(f"the clock port {clock} does not toggle")
-    rates = Rates(activity, cycle_rate)
-    stress = activity.get("gap_stress")
 
-    srams = sorted(name for name in instances if GAP_SRAM.match(name))
-    if not srams:
-        raise ActivityError(f"{netlist_path}: no gap SRAM (u_gapN.u_sram)")
-    lines = [f"Gap activity at the virus workload, clock {clock} at {cycle_rate / 1e9:.3f} GHz",
-             "Toggles are transitions a cycle, averaged over the power check's workload window."]
-    if stress:
-        lines.append(f"Port gap_stress is high for {stress[1]:.3f} of the window.")
-    lines.append("")
+class Design:
+    def __init__(self, activity_path, netlist_path, power_path, clock, sizes):
+        print(f"reading {activity_path}", flush=True)
+        self.activity = read_activity(activity_path)
+        print(f"  {len(self.activity)} pins and ports", flush=True)
+        print(f"reading {netlist_path}", flush=True)
+        self.instances = read_netlist(netlist_path)
+        print(f"  {len(self.instances)} instances", flush=True)
+        print(f"reading {power_path}", flush=True)
+        self.power = read_power(power_path)
+        print(f"  {len(self.power)} instances with power", flush=True)
+        self.netlist_path = netlist_path
+        self.sizes = sizes
+
+        # Count cycles of the clock port, two transitions each
+        if clock not in self.activity:
+            raise ActivityError(f"no activity for the clock port {clock}")
+        self.cycle_rate = self.activity[clock][0] / 2
+        if self.cycle_rate <= 0:
+            raise ActivityError(f"the clock port {clock} does not toggle")
+        self.clock = clock
+        self.rates = Rates(self.activity, self.cycle_rate)
+
+
+# Partition checks
+
+def check_gap_reads(design):
+    rates = design.rates
+    found = {int(match.group(1)): name for name, (cell, pins) in design.instances.items()
+             for match in [GAP_SRAM.match(name)] if match}
+    if not found:
+        raise ActivityError(f"{design.netlist_path}: no gap SRAM (u_gapN.u_sram)")
+    if any(index not in found for index in range(design.sizes.gap_srams)):
+        raise ActivityError(f"{design.netlist_path}: no gap SRAM u_gap"
+                            f"{missing_indices(found, design.sizes.gap_srams)}.u_sram")
+    srams = [found[index] for index in sorted(found)]
 
     # Tabulate the SRAM pins
-    lines.append(f"  {'SRAM':<14} {'pin':<14} {'net':<32} {'toggles':>8}  {'duty':>6}  {'least':>6}  {'most':>6}")
-    verdicts = []
-    sram_watts = 0.0
+    lines = [f"  {'SRAM':<14} {'pin':<14} {'net':<32} {'toggles':>8}  {'duty':>6}  {'least':>6}  {'most':>6}"]
+    reads = []
     for sram in srams:
-        cell, pins = instances[sram]
+        cell, pins = design.instances[sram]
         for pin in ("clk", "ce_in", "we_in"):
             if pin not in pins:
-                raise ActivityError(f"{sram} has no {pin} pin in {netlist_path}")
+                raise ActivityError(f"{sram} has no {pin} pin in {design.netlist_path}")
             toggles, duty = rates.pin(sram, pin)
             lines.append(f"  {sram:<14} {pin:<14} {pins[pin][0]:<32} {toggles:8.3f}  {duty:6.3f}")
         for pin in ("addr_in", "rd_out"):
             if pin not in pins:
-                raise ActivityError(f"{sram} has no {pin} pin in {netlist_path}")
+                raise ActivityError(f"{sram} has no {pin} pin in {design.netlist_path}")
             bits = rates.bus(sram, pin, len(pins[pin]))
             toggles = [bit[0] for bit in bits]
             label = f"{pin}[{len(bits) - 1}:0]"
             lines.append(f"  {sram:<14} {label:<14} {f'{len(bits)} nets, mean':<32} {mean(toggles):8.3f}  "
                          f"{mean([bit[1] for bit in bits]):6.3f}  {min(toggles):6.3f}  {max(toggles):6.3f}")
-        watts = power_of(power, sram)
-        sram_watts += watts
-        enable = rates.pin(sram, "ce_in")[1]
-        write = rates.pin(sram, "we_in")[1]
-        read = max(0.0, enable - write)
-        if read >= READ_EVERY_CYCLE:
-            verdicts.append(f"{sram} is read every cycle (read duty at least {read:.3f}), {1000 * watts:.2f} mW.")
-        else:
-            against = f" against gap_stress {stress[1]:.3f}" if stress else ""
-            verdicts.append(f"{sram} is NOT read every cycle over the window: chip enable duty {enable:.3f}{against}, "
-                            f"read duty at least {read:.3f}, {1000 * watts:.2f} mW.")
-    lines.append("")
 
-    # Trace the trees through the gap multiplier registers
+        # Bound the read duty from below, since the file holds no joint duty
+        read = max(0.0, rates.pin(sram, "ce_in")[1] - rates.pin(sram, "we_in")[1])
+        edges = rates.pin(sram, "clk")[0]
+        reads.append((read, edges, sram))
+    lines.append(f"  {'gap SRAMs':<14} {len(srams)} in all, {1000 * group_watts(design.power, srams):.3f} mW")
+    stress = design.activity.get("gap_stress")
+    if stress:
+        lines.append(f"  Port gap_stress is high for {stress[1]:.3f} of the window.")
+
+    least_read, _, read_sram = min(reads)
+    least_edges, _, edge_sram = min((edges, read, sram) for read, edges, sram in reads)
+    passed = least_read >= READ_EVERY_CYCLE and least_edges >= 2 * READ_EVERY_CYCLE
+    figure = (f"least read duty {least_read:.4f} ({read_sram}, limit {READ_EVERY_CYCLE}), "
+              f"least clock {least_edges:.3f} transitions a cycle ({edge_sram}, limit {2 * READ_EVERY_CYCLE:.3f}), "
+              f"{len(srams)} SRAMs")
+    return lines, passed, figure
+
+
+def cone_line(design, cone, title):
+    toggles = [design.rates.cell_output(name, design.instances[name][1]) for name in cone]
+    return (f"  {title:<34} {len(cone):>6}  {mean(toggles):>8.3f}  "
+            f"{sum(1 for value in toggles if value == 0):>6}  {1000 * group_watts(design.power, cone):>8.3f}")
+
+
+def check_tree(design):
+    instances = design.instances
+    rates = design.rates
     registers = sorted(name for name, (cell, pins) in instances.items()
                        if name.startswith(GAP_MULTIPLIER) and is_sequential(cell, pins))
-    tree = [name for name in registers if TREE_REGISTER.match(name)]
+    indexed = {int(match.group(1)): name for match, name in sequential_matches(instances, TREE_REGISTER)}
+    if not indexed:
+        raise ActivityError(f"{design.netlist_path}: no tree register (u_gap_multiplier.partial)")
+    if any(index not in indexed for index in range(design.sizes.tree_registers)):
+        raise ActivityError(f"found {len(indexed)} of {design.sizes.tree_registers} tree registers, no partial"
+                            f"[{missing_indices(indexed, design.sizes.tree_registers)}]")
+    tree = [indexed[index] for index in sorted(indexed)]
     control = [name for name in registers if name not in tree]
-    if not tree:
-        raise ActivityError(f"{netlist_path}: no tree registers (u_gap_multiplier.partial)")
+
+    # Trace the trees through the gap multiplier registers
     drivers, sinks = connectivity(instances)
     data_nets = [net for name in tree for net in instances[name][1].get("D", [])]
     output_nets = [net for name in tree for net in outputs(instances[name][1])]
@@ -316,78 +383,255 @@ def report(activity_path, netlist_path, power_path, clock):
     fold = fan_out_cone(instances, sinks, output_nets)
     print(f"  {len(tree)} tree registers, {len(leaves)} cells before them, {len(fold)} after them", flush=True)
 
-    lines.append("  group                               cells   toggles  silent       mW")
-    clock_toggles = [rates.pin(name, "CLK")[0] for name in tree]
-    tree_toggles = [rates.cell_output(name, instances[name][1]) for name in tree]
+    lines = ["  group                               cells   toggles  silent       mW"]
     for title, group in (("tree registers (partial)", tree), ("other u_gap_multiplier registers", control)):
-        toggles = [rates.cell_output(name, instances[name][1]) for name in group]
-        watts = sum(power_of(power, name) for name in group)
-        lines.append(f"  {title:<34} {len(group):>6}  {mean(toggles):>8.3f}  "
-                     f"{sum(1 for value in toggles if value == 0):>6}  {1000 * watts:>8.3f}")
-    lines.append(cone_figures(rates, instances, power, leaves, "cells from SRAM data to the trees"))
-    lines.append(cone_figures(rates, instances, power, fold, "cells after the tree registers"))
-    lines.append(f"  {'gap SRAMs':<34} {len(srams):>6}  {'':>8}  {'':>6}  {1000 * sram_watts:>8.3f}")
-    registers_watts = sum(power_of(power, name) for name in registers)
+        lines.append(cone_line(design, group, title))
+    lines.append(cone_line(design, leaves, "cells from SRAM data to the trees"))
+    lines.append(cone_line(design, fold, "cells after the tree registers"))
     lines.append(f"  {'u_gap_multiplier registers':<34} {len(registers):>6}  {'':>8}  {'':>6}  "
-                 f"{1000 * registers_watts:>8.3f}")
-    lines.append(f"  {'partition (instance file)':<34} {len(power):>6}  {'':>8}  {'':>6}  {1000 * sum(power.values()):>8.3f}")
-    lines.append("")
+                 f"{1000 * group_watts(design.power, registers):>8.3f}")
+    lines.append(f"  {'partition (instance file)':<34} {len(design.power):>6}  {'':>8}  {'':>6}  "
+                 f"{1000 * sum(design.power.values()):>8.3f}")
+    clock_edges = [rates.pin(name, "CLK")[0] for name in tree]
+    lines.append(f"  Tree register clock pins: {min(clock_edges):.2f} to {max(clock_edges):.2f} transitions a cycle.")
 
-    # State the verdicts
-    lines += verdicts
-    clocked = min(clock_toggles) >= 1.95
-    switching = mean(tree_toggles) >= TREE_SWITCHING
-    lines.append(f"Tree registers clocked every cycle: {'yes' if clocked else 'NO'} "
-                 f"(clock pin {min(clock_toggles):.2f} to {max(clock_toggles):.2f} transitions a cycle).")
-    lines.append(f"Tree registers switch every cycle: {'yes' if switching else 'NO'} "
-                 f"(outputs toggle {mean(tree_toggles):.3f} a cycle on average, {TREE_SWITCHING} counts as every "
-                 f"cycle; {sum(1 for value in tree_toggles if value == 0)} of {len(tree)} never toggle).")
-    return lines
+    toggles = sorted((rates.cell_output(name, instances[name][1]), name) for name in tree)
+    least, least_name = toggles[0]
+    average = mean([value for value, name in toggles])
+    passed = least >= TREE_LEAST and average >= TREE_MEAN
+    figure = (f"least {least:.3f} toggles a cycle ({least_name}, limit {TREE_LEAST}), "
+              f"mean {average:.3f} (limit {TREE_MEAN}), {len(tree)} registers")
+    return lines, passed, figure
+
+
+# Top checks
+
+def read_return_registers(design, kind, width):
+    bits = {int(match.group(2)): name for match, name in sequential_matches(design.instances, READ_RETURN_REGISTER)
+            if match.group(1) == kind}
+    if any(bit not in bits for bit in range(width)):
+        raise ActivityError(f"found {sum(1 for bit in bits if bit < width)} of {width} u_read_return.{kind} "
+                            f"registers, no bit {missing_indices(bits, width)}")
+    return [bits[bit] for bit in range(width)]
+
+
+def check_read_return(design):
+    rates = design.rates
+    width = design.sizes.read_return_bits
+    groups = [("rr_in_data", None)]
+    for kind in ("west_data", "middle_data", "out_data"):
+        groups.append((f"u_read_return.{kind}", read_return_registers(design, kind, width)))
+    groups.append(("rr_out_data", None))
+
+    lines = [f"  {'read-return stage':<28} {'bits':>5}  {'toggles':>8}  {'least':>6}  {'most':>6}  {'duty':>6}  {'mW':>8}"]
+    worst = []
+    for title, registers in groups:
+        if registers is None:
+            names = [f"{title}[{bit}]" for bit in range(width)]
+            figures = [rates.port(name) for name in names]
+            watts = ""
+        else:
+            names = registers
+            figures = [(rates.cell_output(name, design.instances[name][1]), 0.0) for name in names]
+            watts = f"{1000 * group_watts(design.power, names):8.3f}"
+        toggles = [value for value, duty in figures]
+        duties = f"{mean([duty for value, duty in figures]):6.3f}" if registers is None else ""
+        lines.append(f"  {title:<28} {len(names):>5}  {mean(toggles):8.3f}  {min(toggles):6.3f}  "
+                     f"{max(toggles):6.3f}  {duties:>6}  {watts:>8}")
+        worst += zip(toggles, names)
+
+    least, least_name = min(worst)
+    passed = least >= READ_RETURN_LEAST
+    figure = f"least {least:.4f} toggles a cycle ({least_name}, limit {READ_RETURN_LEAST}), {len(worst)} bits"
+    return lines, passed, figure
+
+
+def ingest_slices(design):
+    width = design.sizes.stream_bits
+
+    # Keep only the payload bits, the bit above them is the last flag
+    streams = {}
+    for match, name in sequential_matches(design.instances, INGEST_REGISTER):
+        stream, stage, kind, bit = int(match.group(1)), int(match.group(2)), match.group(3), int(match.group(4))
+        if bit < width:
+            streams.setdefault(stream, {}).setdefault((stage, kind), {})[bit] = name
+
+    # Require both registers of every slice found
+    for stream in range(design.sizes.streams):
+        if stream not in streams:
+            raise ActivityError(f"no ingest retiming register of stream {stream} (g_stream[{stream}].u_ingest)")
+        for stage in sorted({stage for stage, kind in streams[stream]}):
+            for kind in ("out_data", "skid_data"):
+                bits = streams[stream].get((stage, kind), {})
+                if any(bit not in bits for bit in range(width)):
+                    raise ActivityError(f"found {len(bits)} of {width} bits of g_stream[{stream}].u_ingest."
+                                        f"g_stage[{stage}].u_slice.{kind}, no bit {missing_indices(bits, width)}")
+    return streams
+
+
+def check_ingest(design):
+    rates = design.rates
+    width = design.sizes.stream_bits
+    streams = ingest_slices(design)
+
+    lines = [f"  {'stream':<7} {'valid':>6} {'ready':>6} {'beats':>6}  {'slices':>6} {'bits':>5}  "
+             f"{'port least':>10} {'most':>6}  {'registers least':>15} {'most':>6}  {'per beat':>8} {'to':>6}  {'mW':>8}"]
+    lows = []
+    highs = []
+    for stream in range(design.sizes.streams):
+        valid = rates.port(f"in{stream}_valid")[1]
+        ready = rates.port(f"in{stream}_ready")[1]
+
+        # Bound the accepted beats a cycle from the two duties, which meet
+        # while valid is held at 1
+        beats_most = min(valid, ready)
+        beats_least = max(0.0, valid + ready - 1)
+        if beats_most <= 0:
+            raise ActivityError(f"stream {stream} accepts no beat (in{stream}_valid duty {valid:.3f}, "
+                                f"in{stream}_ready duty {ready:.3f})")
+
+        ports = [f"in{stream}_data[{bit}]" for bit in range(width)]
+        port_toggles = [rates.port(name)[0] for name in ports]
+        registers = [name for group in streams[stream].values() for name in group.values()]
+        register_toggles = [rates.cell_output(name, design.instances[name][1]) for name in registers]
+        stream_lows = []
+        stream_highs = []
+        for toggles, name in zip(port_toggles + register_toggles, ports + registers):
+            stream_lows.append((toggles / beats_most, name))
+            stream_highs.append((toggles / beats_least if beats_least > 0 else float("inf"), name))
+        lows += stream_lows
+        highs += stream_highs
+        slices = len({stage for stage, kind in streams[stream]})
+        lines.append(f"  in{stream:<5} {valid:6.3f} {ready:6.3f} {beats_most:6.3f}  {slices:>6} {len(registers):>5}  "
+                     f"{min(port_toggles):10.3f} {max(port_toggles):6.3f}  {min(register_toggles):15.3f} "
+                     f"{max(register_toggles):6.3f}  {min(stream_lows)[0]:8.3f} {max(stream_highs)[0]:6.3f}  "
+                     f"{1000 * group_watts(design.power, registers):8.3f}")
+
+    low, low_name = min(lows)
+    high, high_name = max(highs)
+    passed = low >= BEAT_LOW and high <= BEAT_HIGH
+    figure = (f"least {low:.4f} toggles per accepted beat ({low_name}), most {high:.4f} ({high_name}), "
+              f"limits {BEAT_LOW} to {BEAT_HIGH}, {len(lows)} bits")
+    return lines, passed, figure
+
+
+CHECKS = {
+    "enc_part": [("gap-reads", "gap SRAMs read every cycle", check_gap_reads),
+                 ("tree", "tree registers switch every cycle", check_tree)],
+    "enc_top": [("read-return", "read-return bits toggle every cycle", check_read_return),
+                ("ingest", "ingest bits complement on every beat", check_ingest)],
+}
+
+TITLES = {
+    "enc_part": "Gap SRAM and tree activity",
+    "enc_top": "Read-return and ingest activity",
+}
+
+
+def run_level(level, activity_path, netlist_path, power_path, clock, sizes):
+    lines = []
+    results = []
+    try:
+        design = Design(activity_path, netlist_path, power_path, clock, sizes)
+    except ActivityError as error:
+        design = None
+        reason = str(error)
+        print(f"  error: {reason}", flush=True)
+    if design is not None:
+        lines += [f"{TITLES[level]} of {level} at the virus workload, clock {clock} at "
+                  f"{design.cycle_rate / 1e9:.3f} GHz",
+                  "Toggles are transitions a cycle, averaged over the power check's workload window.",
+                  ""]
+
+    # Run every check, one that cannot run fails
+    for key, title, check in CHECKS[level]:
+        print(f"checking {title}", flush=True)
+        if design is None:
+            results.append(Result(key, title, False, f"cannot run: {reason}"))
+            continue
+        try:
+            check_lines, passed, figure = check(design)
+            lines += check_lines + [""]
+        except ActivityError as error:
+            passed, figure = False, f"cannot run: {error}"
+        results.append(Result(key, title, passed, figure))
+
+    for result in results:
+        lines.append(f"CHECK {level:<8} {result.title:<37} {'PASS' if result.passed else 'FAIL'}  {result.figure}")
+    return lines, results
 
 
 # Self-test
 
 CASES = ROOT / "tests" / "cases"
+SELF_TEST_SIZES = Sizes(gap_srams=2, tree_registers=4, read_return_bits=4, streams=2, stream_bits=2)
+PART = ("virus_activity_part.tcl", "virus_activity_part.v", "virus_activity_part.tsv")
+TOP = ("virus_activity_top.tcl", "virus_activity_top.v", "virus_activity_top.tsv")
+OLD = ("virus_activity.tcl", "virus_activity.v", "virus_activity.tsv")
+
+# Title, level, activity, netlist, power, failing check (all for an input
+# error) and the words its figure must hold
 SELF_TESTS = [
-    ("good input", "virus_activity.tcl", "virus_activity.v", "virus_activity.tsv", None),
-    ("malformed activity line", "virus_activity_bad.tcl", "virus_activity.v", "virus_activity.tsv",
-     "unparsed line"),
-    ("missing power column", "virus_activity.tcl", "virus_activity.v", "virus_activity_no_total.tsv",
-     "missing column"),
-    ("missing file", "virus_activity.tcl", "virus_activity_absent.v", "virus_activity.tsv", "missing"),
+    ("good partition", "enc_part", *PART, None, None),
+    ("idle tree register", "enc_part", "virus_activity_part_idle_tree.tcl", *PART[1:], "tree",
+     "least 0.000 toggles a cycle (u_gap_multiplier.partial[2]"),
+    ("gap SRAM read in the gap phase alone", "enc_part", "virus_activity_part_gap_phase_reads.tcl", *PART[1:],
+     "gap-reads", "least read duty 0.2220 (u_gap1.u_sram"),
+    ("gap SRAM clock gated", "enc_part", "virus_activity_part_gated_sram_clock.tcl", *PART[1:], "gap-reads",
+     "least clock 1.556 transitions a cycle (u_gap0.u_sram"),
+    ("no tree register", "enc_part", PART[0], "virus_activity_part_no_tree.v", PART[2], "tree",
+     "no tree register (u_gap_multiplier.partial)"),
+    ("good top", "enc_top", *TOP, None, None),
+    ("read-return bit on every other cycle", "enc_top", "virus_activity_top_held_return.tcl", *TOP[1:],
+     "read-return", "least 0.5000 toggles a cycle (u_read_return.middle_data[2]"),
+    ("read-return port bit without activity", "enc_top", "virus_activity_top_short_return.tcl", *TOP[1:],
+     "read-return", "cannot run: no activity for rr_out_data[3]"),
+    ("ingest bit on every other beat", "enc_top", "virus_activity_top_half_ingest.tcl", *TOP[1:], "ingest",
+     "toggles per accepted beat (g_stream[1].u_ingest.g_stage[1].u_slice.skid_data[1]"),
+    ("ingest valid not held", "enc_top", "virus_activity_top_loose_valid.tcl", *TOP[1:], "ingest",
+     "most 1.0553 (in0_data["),
+    ("malformed activity line", "enc_part", "virus_activity_bad.tcl", *OLD[1:], "all", "unparsed line"),
+    ("missing power column", "enc_part", *OLD[:2], "virus_activity_no_total.tsv", "all", "missing column"),
+    ("missing netlist", "enc_top", TOP[0], "virus_activity_absent.v", TOP[2], "all", "missing"),
 ]
 
 
 def self_test():
     failures = 0
-    for title, activity, netlist, power, expected in SELF_TESTS:
+    for title, level, activity, netlist, power, failing, words in SELF_TESTS:
         print(f"self-test {title}", flush=True)
-        try:
-            lines = report(CASES / activity, CASES / netlist, CASES / power, CLOCK_PORT)
-            print("\n".join(lines))
-            message = None
-        except ActivityError as error:
-            message = str(error)
-            print(f"  error: {message}")
-        if expected is None:
-            caught = message is None
-            print(f"  {'ok  ' if caught else 'FAIL'} {title} gives the table")
+        lines, results = run_level(level, CASES / activity, CASES / netlist, CASES / power,
+                                   CLOCK_PORT, SELF_TEST_SIZES)
+        for result in results:
+            print(f"  {result.key}: {'PASS' if result.passed else 'FAIL'}  {result.figure}")
+
+        # Expect the named check to fail for its reason and every other to pass
+        def expected(result):
+            if failing == "all" or failing == result.key:
+                return not result.passed and words in result.figure
+            return result.passed
+
+        caught = all(expected(result) for result in results)
+        if failing is None:
+            print(f"  {'ok  ' if caught else 'FAIL'} {title} passes every check")
         else:
-            caught = message is not None and expected in message
-            print(f"  {'ok  ' if caught else 'FAIL'} {title} fails on '{expected}'")
+            named = "every check" if failing == "all" else f"check {failing}"
+            print(f"  {'ok  ' if caught else 'FAIL'} {title} fails {named} on '{words}'")
         failures += 0 if caught else 1
     return failures
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Tabulate gap SRAM and reduction tree activity at the virus workload.")
-    parser.add_argument("signoff", nargs="?", type=Path, help="the partition's sign-off output folder")
+    parser = argparse.ArgumentParser(description="Check the gap SRAM, tree, read-return and ingest activity "
+                                                 "of the virus workload.")
+    parser.add_argument("signoff", nargs="?", type=Path, help="a sign-off output folder of the level")
+    parser.add_argument("--level", choices=LEVELS, default="enc_part")
     parser.add_argument("--activity", type=Path, help="default: SIGNOFF/activity/activity.tcl")
     parser.add_argument("--netlist", type=Path, help="default: SIGNOFF/layout/final.v")
     parser.add_argument("--power", type=Path, help="default: SIGNOFF/power/instances.tsv")
     parser.add_argument("--clock", default=CLOCK_PORT)
     parser.add_argument("--out", type=Path, help="also write the table to this file")
-    parser.add_argument("--self-test", action="store_true", help="run the bad-input cases in tests/cases")
+    parser.add_argument("--self-test", action="store_true", help="run the cases in tests/cases")
     arguments = parser.parse_args()
 
     def timed_out(signum, frame):
@@ -397,7 +641,11 @@ def main():
     signal.alarm(TIME_LIMIT_S)
 
     if arguments.self_test:
-        failures = self_test()
+        try:
+            failures = self_test()
+        except ActivityError as error:
+            print(f"ERROR {error}")
+            failures = 1
         print("self-test PASS" if failures == 0 else f"self-test FAIL ({failures})")
         return 0 if failures == 0 else 1
 
@@ -409,18 +657,20 @@ def main():
             setattr(arguments, key, arguments.signoff / relative)
 
     try:
-        lines = report(arguments.activity, arguments.netlist, arguments.power, arguments.clock)
+        lines, results = run_level(arguments.level, arguments.activity, arguments.netlist, arguments.power,
+                                   arguments.clock, DESIGN_SIZES)
     except ActivityError as error:
         print(f"ERROR {error}")
-        print("virus activity FAIL")
+        print(f"virus activity {arguments.level} FAIL")
         return 1
     print("\n".join(lines))
     if arguments.out:
         arguments.out.parent.mkdir(parents=True, exist_ok=True)
         arguments.out.write_text("\n".join(lines) + "\n")
         print(f"wrote {arguments.out}")
-    print("virus activity done")
-    return 0
+    passed = all(result.passed for result in results)
+    print(f"virus activity {arguments.level} {'PASS' if passed else 'FAIL'}")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
