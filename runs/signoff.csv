@@ -32,20 +32,3 @@ enc_top,setup_slack_ns,0.016339
 enc_top,synth_cells,30471
 enc_top,timed_endpoints,45018
 enc_top,wire_length_um,854600
-enc_top_frame_clear,bench_cycles_per_codeword,288
-enc_top_frame_clear,bench_parity_latency,92
-enc_top_frame_clear,bench_virus_end_ns,2138
-enc_top_frame_clear,bench_virus_start_ns,1357
-enc_top_frame_clear,cell_area_um2,6524.13
-enc_top_frame_clear,core_area_um2,276305
-enc_top_frame_clear,die_area_um2,279019
-enc_top_frame_clear,excepted_endpoints,19570
-enc_top_frame_clear,exceptions,24
-enc_top_frame_clear,hold_slack_ns,0.007073
-enc_top_frame_clear,max_delays_ns,6.04
-enc_top_frame_clear,period_ns,0.68
-enc_top_frame_clear,power_mw,582.962
-enc_top_frame_clear,setup_slack_ns,0.016115
-enc_top_frame_clear,synth_cells,30539
-enc_top_frame_clear,timed_endpoints,45256
-enc_top_frame_clear,wire_length_um,859579

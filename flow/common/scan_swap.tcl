@@ -14,22 +14,20 @@ proc swap_scan_flops {scan_enable_net {keep_out {}}} {
   foreach inst [[block] getInsts] {
     set old_master [$inst getMaster]
     set old_name [$old_master getName]
-    if {[llength $keep_out] > 0 && [regexp {^DFF} $old_name]} {
-      set keep 0
-      foreach pattern $keep_out {
-        if {[string match $pattern [$inst getName]]} {
-          set keep 1
-        }
-      }
-      if {$keep} {
-        incr kept
-        continue
-      }
-    }
     if {![regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_(R|L|SL)$} $old_name -> edge drive vt]} {
       if {[regexp {^(DFF|ASYNC_DFF)} $old_name]} {
         lappend skipped "[$inst getName] ($old_name)"
       }
+      continue
+    }
+    set keep 0
+    foreach pattern $keep_out {
+      if {[string match $pattern [$inst getName]]} {
+        set keep 1
+      }
+    }
+    if {$keep} {
+      incr kept
       continue
     }
 
