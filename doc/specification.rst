@@ -752,13 +752,14 @@ vias and spreading of the clock buffers, never by lowering the workload's
 activity. Straps over the MAC take the M5 and M6 tracks that its buses need,
 so they are added only where the IR map asks for them.
 
-Release 1.1: frame-error clear
-==============================
+Frame-error clear
+=================
 
-Release 1.1 adds the TAP instruction FRAME_CLEAR, which clears chosen
-streams' frame-error bits without a reset. The interface document gives its
-register, handshake and outcomes. It is made as a functional ECO on release
-1.0's routed top, and the partition is not touched.
+The TAP instruction FRAME_CLEAR clears chosen streams' frame-error bits
+without a reset. The interface document gives its register, handshake and
+outcomes. It came in release 1.1 as a functional ECO on release 1.0's routed
+top. From release 1.2 it is part of the RTL, and the top is built with it by
+its own flow.
 
 Design
 ------
@@ -827,70 +828,16 @@ Signal                     Scheme             Why it is safe
                            synchronizer       synchronized edge lets clk take it
 =========================  =================  ===================================
 
-The constraints are release 1.0's. The clk to ``tck`` bounds of one clk
-period cover the new crossings as they cover the BIST request.
+The clk to ``tck`` bounds of one clk period cover these crossings as they
+cover the BIST request.
 
-ECO method
-----------
+Scan
+----
 
-Release 1.0's RTL, testbench, constraints and layout scripts stay as they
-are, so that make rebuilds its databases. The RTL and testbench changes are
-patches that make applies to copies, and the patched top is synthesized with
-the release's synthesis script. A script compares the release and patched
-syntheses by simulating every register, macro and port input under the same
-random values of their cones' leaves. Pins whose cones differ are rejoined to
-copies of the patched cones, built from the release's own nets wherever a net
-with the same function exists, and the gates that fed only the old cones are
-removed. The layout stages then run on the routed release top, a database
-after each:
-
-================  ===========================================================
-Stage             Action
-================  ===========================================================
-netlist           new cells and nets, rejoined pins, old cones removed, the
-                  new cells spread between what they join; a release net
-                  that feeds three or more new cells, or feeds one more
-                  than 40 um away, gets a buffer at its driver for its new
-                  loads
-place             legalization of the new cells alone with every release
-                  cell locked; each new clk flop on the nearest clk leaf
-                  that clocks top flops (leaves of the partitions and SRAMs
-                  run early by design), each new ``tck`` flop on the nearest
-                  ``tck`` leaf; each new clk flop into the chain ahead of the
-                  nearest release flop, the synchronizer's stages together
-route             incremental global route and detailed route of every new
-                  net and every release net whose pins changed
-repair            slew, capacitance and setup of the new nets with every
-                  release cell and net held, then delay cells on new-logic
-                  pins under 12 ps of hold
-finish            fill, DEF, netlist, parasitics and GDS as in release 1.0
-================  ===========================================================
-
-The ``tck`` flops stay off the chains, as the TAP is.
-
-ECO targets
------------
-
-The targets below were set from the count of the change before the ECO's
-first sign-off run. They join the release's targets, which hold unchanged.
-
-===============  ======  ====================================================
-Figure           Target  Derivation
-===============  ======  ====================================================
-cells added      400     60 registers (11 on ``tck``, 17 clk registers of the
-                         clear control, 32 clear stages), about 240 gates of
-                         the FRAME_CLEAR capture, shift and decode, the
-                         handshake and the decoders' clear terms, about 30
-                         buffers for release nets' new loads and about 40
-                         repeaters on the stage hops of up to 120 um
-cells removed    60      the old cones of the nine capture bits and the eight
-                         frame-error bits
-cells resized    0       every release cell is held during the repairs
-cells moved      0       every release cell is locked during legalization
-nets rerouted    1000    about 360 new nets, about 300 release nets whose
-                         pins change (clock leaves, scan hops, split nets,
-                         swept cones) and the router's neighbours
-===============  ======  ====================================================
+The ``tck`` flops stay off the chains, as the rest of the TAP does. The
+clear mask is the TAP's one register without ``trst_n``, so the layout flow
+keeps it out of the scan swap by name. The clk flops of the clear control and
+the clear stages are scan flops on the top's chains.
 
 Verification
 ============
