@@ -235,7 +235,7 @@ signoff-top: $(TOP)/final.odb $(PART_VIEWS) $(SRAM_VIEWS)
 
 own-checks: final
 	$(MAKE) check-reset-x check-reset-x-netlist
-	$(MAKE) CHECK_STAGE=final check-slvt check-scan-shift check-skew check-flat-timing
+	$(MAKE) CHECK_STAGE=final check-slvt check-scan-shift check-skew check-flat-timing check-hold-cells
 	$(MAKE) check-bist-gates check-landings check-frame-clear-gates
 	$(MAKE) kill-mutants equivalence-fold
 

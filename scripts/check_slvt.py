@@ -22,13 +22,19 @@ class CheckError(Exception):
     pass
 
 
+HOLD_CELL = re.compile(r"^(hold|eco_hold)")
+
+
 class Counts:
     def __init__(self):
         self.by_vt = {"R": 0, "L": 0, "SL": 0}
         self.physical = 0
         self.macros = 0
+        self.hold = 0
 
-    def add(self, master, where):
+    def add(self, master, where, name=""):
+        if HOLD_CELL.match(name):
+            self.hold += 1
         if master in MACROS:
             self.macros += 1
             return
@@ -74,7 +80,7 @@ def read_def(path):
                 if word == ";":
                     if len(statement) < 3:
                         raise CheckError(f"{path}:{start_line}: unparsed component")
-                    counts.add(statement[2], f"{path}:{start_line}")
+                    counts.add(statement[2], f"{path}:{start_line}", statement[1])
                     statement = []
                 else:
                     statement.append(word)
@@ -109,13 +115,13 @@ def read_verilog(path):
         match = re.match(r"^\s*([\w$]+)\s+(\\\S+|[\w$]+)\s*\(", statement)
         if not match:
             raise CheckError(f"{path}: unparsed statement: {' '.join(words)[:80]}")
-        counts.add(match.group(1), str(path))
+        counts.add(match.group(1), str(path), match.group(2).lstrip("\\"))
     if modules != 1:
         raise CheckError(f"{path}: expected one module, found {modules}")
     return counts
 
 
-def check(path):
+def check(path, max_count=None):
     print(f"SLVT share of {path}: standard cells whose master ends in _SL, fill, decap and tap cells excluded")
     if not path.exists():
         raise CheckError(f"missing {path}")
@@ -128,24 +134,29 @@ def check(path):
           f"excluded {counts.physical} fill, decap and tap cells and {counts.macros} macros")
     passed = share <= LIMIT
     print(f"  {'ok  ' if passed else 'MISS'} SLVT share {100 * share:.2f}% (limit {100 * LIMIT:.0f}%)")
+    if max_count is not None:
+        within = counts.by_vt["SL"] <= max_count
+        print(f"  {'ok  ' if within else 'MISS'} SLVT cells {counts.by_vt['SL']} (at most {max_count})")
+        passed = passed and within
     return passed
 
 
 SELF_TESTS = [
-    ("check_slvt_high.def", "SLVT share"),
-    ("check_slvt_count.def", "COMPONENTS declares"),
-    ("check_slvt_unknown.v", "unknown master"),
+    ("check_slvt_high.def", "SLVT share", None),
+    ("check_slvt_count.def", "COMPONENTS declares", None),
+    ("check_slvt_unknown.v", "unknown master", None),
+    ("check_slvt_many.def", "SLVT cells", 2),
 ]
 
 
 def self_test():
     failures = 0
-    for case, expected in SELF_TESTS:
+    for case, expected, max_count in SELF_TESTS:
         path = ROOT / "tests" / "cases" / case
         print(f"self-test {case}")
         try:
-            passed = check(path)
-            message = "SLVT share" if not passed else ""
+            passed = check(path, max_count)
+            message = expected if not passed and expected.startswith("SLVT") else ""
         except CheckError as error:
             message = str(error)
             print(f"  error: {message}")
@@ -158,6 +169,7 @@ def self_test():
 def main():
     parser = argparse.ArgumentParser(description="Hold the SLVT share of each level's standard cells to 25%.")
     parser.add_argument("netlists", nargs="*", type=Path, help="placed or final DEF, or a Verilog netlist")
+    parser.add_argument("--max-counts", help="comma-separated most SLVT cells of each netlist, in their order")
     parser.add_argument("--self-test", action="store_true", help="run the bad-input cases in tests/cases")
     arguments = parser.parse_args()
 
@@ -174,10 +186,15 @@ def main():
 
     if not arguments.netlists:
         parser.error("give at least one netlist")
+    limits = [None] * len(arguments.netlists)
+    if arguments.max_counts:
+        limits = [int(value) for value in arguments.max_counts.split(",")]
+        if len(limits) != len(arguments.netlists):
+            parser.error("give one count limit for each netlist")
     misses = 0
     try:
-        for path in arguments.netlists:
-            misses += 0 if check(path) else 1
+        for path, max_count in zip(arguments.netlists, limits):
+            misses += 0 if check(path, max_count) else 1
     except CheckError as error:
         print(f"ERROR {error}")
         print("SLVT check FAIL")

@@ -23,10 +23,23 @@ check-reset-x-netlist: $(PART_RESET_NETLIST) $(TOP_RESET_NETLIST)
 	$(PYTHON) scripts/check_reset_x.py --level enc_part --netlist $(PART_RESET_NETLIST) --simulator '$(CHECK_SIMULATOR)'
 	$(PYTHON) scripts/check_reset_x.py --level enc_top --netlist $(TOP_RESET_NETLIST) --part-netlist $(PART_RESET_NETLIST) --simulator '$(CHECK_SIMULATOR)'
 
-# SLVT share of every level
+# SLVT share and count of every level
+# The counts may not exceed release 1.1's (partition, then top), so that
+# fewer hold cells cannot hide more SLVT cells behind the share.
+SLVT_MAX_COUNTS ?= 3619,7281
+
 check-slvt: $(foreach level,$(CHECK_LEVELS),build/$(level)/$(CHECK_STAGE).odb)
 	$(PYTHON) scripts/check_slvt.py --self-test
-	$(PYTHON) scripts/check_slvt.py $(foreach level,$(CHECK_LEVELS),build/$(level)/$(CHECK_STAGE).def)
+	$(PYTHON) scripts/check_slvt.py $(foreach level,$(CHECK_LEVELS),build/$(level)/$(CHECK_STAGE).def) \
+	  --max-counts $(SLVT_MAX_COUNTS)
+
+# Hold cells of the routed top, fewer than release 1.0's 3,733
+HOLD_CELLS_FEWER_THAN ?= 3733
+
+.PHONY: check-hold-cells
+check-hold-cells: build/enc_top/final.odb
+	$(PYTHON) scripts/check_hold_cells.py --self-test
+	$(PYTHON) scripts/check_hold_cells.py build/enc_top/final.def --fewer-than $(HOLD_CELLS_FEWER_THAN)
 
 # Netlists of a layout stage, written from its database
 CHECK_NETLISTS := build/checks/netlists
