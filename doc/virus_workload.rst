@@ -162,3 +162,150 @@ The top's power counts each partition at the power of the partition's own
 sign-off run, so run the partition's first, as ``make signoff`` does.
 ``make virus-activity`` then writes the gap activity table from the
 partition's output, and ``make ir-maps`` the drop maps of both levels.
+
+Power by kind
+=============
+
+The tables below break release 1.1's power at the virus workload down by
+kind at each level. ``make power-breakdown`` read them from the outputs of
+``make signoff`` of commit d62aea9 from a clean checkout, which priced the
+routed partition and the ECO'd top's routed layout at TT in mode func,
+with the activity of the steady-state window (1357 to 2138 ns). At each level the kinds add up to the sign-off's
+total to within 0.001%, and the script fails beyond 0.5%.
+
+Every figure is in mW. Switching power is split into the charge of the
+wire capacitance and of the pin capacitance of the loads.
+
+``enc_part`` (59.463 mW):
+
+======================================  ========  ============  ===========  =======  ======  =====
+Kind                                    Internal  Switching on  Switching    Leakage  Total   Share
+                                                  wire          on pins
+======================================  ========  ============  ===========  =======  ======  =====
+clock tree buffers and inverters        1.661     1.162         2.816        0.000    5.639   9.5%
+clock gates (ICG)                       0.003     0.000         0.001        0.000    0.004   0.0%
+register clock pins                     12.265    0             0            0        12.265  20.6%
+registers, data part                    1.104     0.292         0.541        0.003    1.940   3.3%
+combinational logic from synthesis      1.778     1.388         1.392        0.025    4.584   7.7%
+logic restructured by the layout flow   0.034     0.028         0.040        0.001    0.103   0.2%
+hold and delay cells                    0.476     0.038         0.115        0.000    0.629   1.1%
+repeaters and port buffers              0.749     1.664         2.320        0.031    4.765   8.0%
+7 SRAMs (29.0 fixed)                    0         0.295         0.241        0        29.536  49.7%
+total                                   18.068    4.867         7.467        0.061    59.463  100%
+======================================  ========  ============  ===========  =======  ======  =====
+
+The clock network (the first three rows) takes 17.9 mW, or 30%. Leakage is
+0.0058 mW in RVT cells, 0.0071 mW in LVT cells and 0.0481 mW in SLVT
+cells. Tie, tap and filler cells draw nothing.
+
+``enc_top``, the ECO'd top of release 1.1 (582.962 mW). The top's own
+cells are given with their share of the top's own 107.257 mW, and the
+block adds eight times the partition's kinds, with its share of the whole:
+
+======================================  ========  ============  ===========  =======  =======  =====  =======  =====
+Kind                                    Internal  Switching on  Switching    Leakage  Own      Share  Block    Share
+                                                  wire          on pins               cells           in all
+======================================  ========  ============  ===========  =======  =======  =====  =======  =====
+clock tree buffers and inverters        2.368     1.773         3.432        0.009    7.581    7.1%   52.691   9.0%
+clock gates (ICG)                       ---       ---           ---          ---      0        0%     0.031    0.0%
+register clock pins                     15.153    0             0            0        15.153   14.1%  113.273  19.4%
+registers, data part                    14.443    1.644         3.660        0.020    19.768   18.4%  35.287   6.1%
+combinational logic from synthesis      5.632     7.091         4.835        0.012    17.570   16.4%  54.239   9.3%
+logic restructured by the layout flow   0.062     0.080         0.027        0.001    0.170    0.2%   0.996    0.2%
+hold and delay cells                    1.224     0.328         0.674        0.000    2.226    2.1%   7.254    1.2%
+repeaters and port buffers              10.447    27.369        6.918        0.055    44.789   41.8%  82.907   14.2%
+56 SRAMs (232.0 fixed)                  ---       ---           ---          ---      0        0%     236.285  40.5%
+total                                   49.330    38.285        19.546       0.096    107.257  100%   582.962  100%
+======================================  ========  ============  ===========  =======  =======  =====  =======  =====
+
+Over the whole block, internal power is 193.9 mW, switching on wire
+77.2 mW, switching on pins 79.3 mW, leakage 0.59 mW and the SRAMs' fixed
+figures 232.0 mW. The top's own leakage is 0.0037 mW in RVT cells,
+0.0074 mW in LVT cells and 0.0849 mW in SLVT cells.
+
+How the kinds are separated
+---------------------------
+
+Each instance keeps the power of the sign-off's instance table and is
+sorted by its connections, master and name:
+
+* The clock network is traced from the ports that carry a clock in the
+  mode's constraints (``clk``, and ``tck`` at the top) through buffers,
+  inverters and the ICG cells, down to the register and SRAM clock pins.
+* Registers are the other cells with a ``CLK`` pin.
+* Hold and delay cells are the HB masters and the cells that hold repair
+  names (``hold*``, ``eco_hold_*``, ``eco_fc_hold_*``).
+* Repeaters and port buffers are the cells that the layout flow and the
+  ECO's stages name ``rebuffer*``, ``split*``, ``eco_fc_split_*``,
+  ``wire*``, ``max_length*``, ``load_slew*``, ``input*``, ``output*`` and
+  ``scan_out_buffer_*``. Timing repair also remaps and clones gates
+  (``remap*``, ``clone_*``), which is the restructured logic.
+* Everything else carries the names that synthesis gives, and any other
+  name stops the script.
+
+A register's internal power is split in an own timing session, which the
+make target runs with the layout tool's timer. The session reads the same
+Liberty, the routed netlist, the sign-off's parasitics, port loads and
+activity, and repeats the sign-off's power of the standard cells to within
+0.002%. It then sets every register pin but ``CLK`` to zero toggles,
+keeping its duty, and prices the registers again. The timer sums internal
+power pin by pin, each table weighted by its own pin's toggle rate and its
+conditions by the duty of the others, so the power that remains is exactly
+the clock pin's share. The rest of the register, its output switching and
+its leakage are the data part.
+
+Switching power is split over each cell's output nets by toggle rate times
+capacitance. The wire capacitance comes from the sign-off's own extraction,
+and the pin capacitance holds the loads' input pins and the constraints'
+10 fF on each output port. Recomputed from these capacitances at 0.7 V the
+switching power equals the sign-off's (12.334 and 57.831 mW). Note that the
+layout flow's own SPEF has 7.7% (partition) and 7.4% (top) more wire
+capacitance than the sign-off's extraction, which the tables use.
+
+The sign-off prices the SRAMs through copies of the kit's views without
+power groups, so the instance table shows for each SRAM only the switching
+of the nets that it drives (0.536 mW in the partition). The report adds the
+requirements' figures, 29.0 mW a partition. At the top, each partition's
+row in the instance table reads zero, and the report counts each partition
+at its own run's 59.463 mW.
+
+What no lever can lower
+-----------------------
+
+The SRAMs' 232 mW, 40% of the block, are the requirements' figures. The
+read-return bus carries 320 bits across the 971 um of the top, and the
+workload inverts every bit in every cycle. Its nets, from ``rr_in_data``
+through the three pipe stages to ``rr_out_data``, switch 22.1 mW at the
+top, of which 18.4 mW charge 52.5 pF of wire. The ingest streams switch
+every payload bit (0.84 toggles a cycle on average over their nets), and
+their nets from ``in<k>_data`` to the partitions switch 18.0 mW, of which
+13.7 mW on 46.3 pF of wire. Together the two buses take 40.1 mW, or 37% of
+the top's own power, and the wires must cross the block whatever the
+layout.
+
+Two charges fall outside both sign-off totals. The nets from the ports of
+both buses switch another 0.62 mW, which belong to the driver outside the
+block. The nets that the partitions drive at the top switch 0.70 mW in the
+session, and the sign-off counts them at neither level, because the
+partition's run loads each output with the constraints' 10 fF only. The activity comes
+from a simulation without cell delays, so glitch power is left out at both
+levels.
+
+To repeat the tables, point the make variables at the build of commit
+d62aea9 (``R`` below is that checkout) and give the output a folder of your
+own::
+
+    make power-breakdown \
+      SIGNOFF_OUT_PART=$R/build/signoff/enc_part \
+      SIGNOFF_OUT_TOP=$R/build/signoff/enc_top_frame_clear \
+      PART_FINAL_DEF=$R/build/enc_part/final.def \
+      PART_FINAL_NETLIST=$R/build/enc_part/final.v \
+      PART_FINAL_SPEF=$R/build/enc_part/final.spef \
+      TOP_FINAL_DEF=$R/build/eco/frame_clear/layout/final.def \
+      TOP_FINAL_NETLIST=$R/build/eco/frame_clear/layout/final.v \
+      TOP_FINAL_SPEF=$R/build/eco/frame_clear/layout/final.spef \
+      POWER_BREAKDOWN_OUT=build/checks/power_breakdown_1_1
+
+It runs the self-test, then both levels, in about one minute, and writes
+``enc_part.txt`` and ``enc_top.txt`` with the tables, the session logs and
+the bus figures.

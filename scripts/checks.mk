@@ -187,3 +187,21 @@ check-frame-clear-gates:
 .PHONY: kill-mutants
 kill-mutants:
 	$(PYTHON) scripts/kill_mutants.py --simulator '$(CHECK_SIMULATOR)'
+
+# Virus-workload power by kind at both levels
+# The top's table also multiplies the partition's kinds out to the block.
+PART_FINAL_DEF ?= build/enc_part/final.def
+PART_FINAL_NETLIST ?= build/enc_part/final.v
+PART_FINAL_SPEF ?= build/enc_part/final.spef
+TOP_FINAL_NETLIST ?= build/enc_top/final.v
+TOP_FINAL_SPEF ?= build/enc_top/final.spef
+POWER_BREAKDOWN_OUT ?= build/checks/power_breakdown
+POWER_BREAKDOWN = $(PYTHON) scripts/power_breakdown.py --pnr '$(PNR)' --out $(POWER_BREAKDOWN_OUT)
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(POWER_BREAKDOWN) --self-test
+	$(POWER_BREAKDOWN) $(SIGNOFF_OUT_PART) --def $(PART_FINAL_DEF) --netlist $(PART_FINAL_NETLIST) \
+	  --spef $(PART_FINAL_SPEF)
+	$(POWER_BREAKDOWN) $(SIGNOFF_OUT_TOP) --def $(TOP_FINAL_DEF) --netlist $(TOP_FINAL_NETLIST) \
+	  --spef $(TOP_FINAL_SPEF) --partition $(POWER_BREAKDOWN_OUT)/enc_part_kinds.tsv
