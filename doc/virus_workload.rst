@@ -111,9 +111,43 @@ cells after the tree registers  111    0.50
 Every gap SRAM is read in every cycle, and every tree register switches
 in every cycle. About half of the AND cells between the SRAM outputs and
 the trees never toggle, because their bit of g is 0 for the whole window.
-The table's own threshold is 0.4 toggles a cycle for a register that
-switches every cycle, since new random data toggles a register output 0.5
-times a cycle.
+
+Required activity
+=================
+
+A power change must not lighten the workload, so ``make virus-activity``
+fails, and does not only report, when any of the activity below falls
+short, or when a file, net or register group cannot be found. It reads
+both levels' sign-off outputs.
+
+==========================  =====  ===============================================
+Check                       Count  Rule
+==========================  =====  ===============================================
+gap SRAM reads              4      duty of ``ce_in`` less that of ``we_in`` at
+                                   least 0.9995, and at least 1.999 clock pin
+                                   transitions a cycle
+tree registers              128    at least 0.25 toggles a cycle each, and 0.4
+                                   on average
+read-return bits            1,600  at least 0.99 toggles a cycle at both ports
+                                   and in the three pipe stages
+ingest bits                 3,072  0.98 to 1.02 toggles per accepted beat at
+                                   the ports and in every retiming slice
+==========================  =====  ===============================================
+
+The window holds about 1,150 cycles, so a single cycle without a gap read
+fails. New random data toggles a register about 0.5 times a cycle, and the
+tree registers spread from 0.34 to 0.75, while one that is loaded only in
+the 64 gap cycles of a codeword interval cannot exceed 0.22. An ingest
+stream's accepted beats a cycle are taken as the duty of ``in<k>_ready``
+while ``in<k>_valid`` is held at 1, and the 2% margin covers the header
+beat of each codeword. On release 1.1's runs (commit d62aea9) the checks
+read a read duty of 1.0000 on every gap SRAM, 0.340 toggles a cycle on the
+least tree register (0.515 on average), 0.9996 on the least read-return bit
+and 0.9952 to 0.9962 toggles per beat on the ingest bits.
+
+Note that the read duty limit relies on the window's length. In a window of
+over 2,000 cycles one missed read would pass, and the number of retiming
+slices of each stream is not checked against the RTL.
 
 Power
 =====
