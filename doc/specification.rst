@@ -752,6 +752,87 @@ vias and spreading of the clock buffers, never by lowering the workload's
 activity. Straps over the MAC take the M5 and M6 tracks that its buses need,
 so they are added only where the IR map asks for them.
 
+Power targets of release 1.2
+============================
+
+Release 1.2 is a base-layer spin of both levels that recovers power at the
+virus workload without lowering the workload's activity. The RTL is release
+1.1's, and the workload, its window, the mode (func), the corner (TT) and
+the SRAM figures of the power check stay as they were. The targets below
+are set from the breakdown of release 1.1's power by kind (virus workload
+document, section Power by kind), before the first layout of the spin. The
+block is priced at the top as eight times the partition's power plus the
+top's own cells, so 1 mW saved in the partition saves 8 mW of the block.
+
+Partition, from 59.46 mW:
+
+=================================  =========  =========  ============================================
+Kind                               1.1 (mW)   Target     Lever and estimate
+=================================  =========  =========  ============================================
+clock tree buffers and inverters   5.64       4.6        fewer levels and lower insertion, leaf
+                                                         clusters sized to the slew limit, smaller
+                                                         leaf buffers, about a fifth of the tree
+repeaters and port buffers         4.77       4.0        sizing down and removal after routing where
+                                                         the routed slack allows, from +37.9 ps to
+                                                         about +20 ps
+hold and delay cells               0.63       0.5        hold repair after the tree on fewer ends,
+                                                         with less clock insertion
+register clock pins                12.27      12.27      none counted. Every flop is already the
+                                                         smallest scan flop, and its clock pin power
+                                                         falls only a little with a faster leaf slew
+SRAMs, registers, other logic      36.16      36.16      none. The SRAM figures are fixed and the
+                                                         data activity is the workload's
+partition                          59.46      57.5       about 2 mW, 3.3%
+=================================  =========  =========  ============================================
+
+Top, from 107.26 mW of its own cells and 582.96 mW for the block:
+
+=================================  =========  =========  ============================================
+Kind                               1.1 (mW)   Target     Lever and estimate
+=================================  =========  =========  ============================================
+repeaters and port buffers         44.79      43.3       repeater spacing and sizing on the wire-bound
+                                                         nets. The read-return and ingest buses'
+                                                         40.1 mW of switching stays
+clock tree buffers and inverters   7.58       6.8        the partition's lower insertion lets the
+                                                         top's tree lose levels, about a tenth
+hold and delay cells               2.23       1.3        fewer hold cells (chains ordered by clock
+                                                         leaf, placement and sizing before delay
+                                                         cells), from 3,733 to about 2,200
+registers, logic, clock pins       52.66      52.66      none. Every bus bit switches as the
+                                                         workload drives it
+top's own cells                    107.26     104.0      about 3 mW
+block                              582.96     564.0      8 x 57.5 + 104.0, 3.3% lower, within the
+                                                         565 mW that release 1.2 must reach
+=================================  =========  =========  ============================================
+
+The other targets of the spin hold both levels to release 1.1 or better.
+
+==================================  ==============  ==============  ============================
+Figure                              Release 1.1     Release 1.2     Checked by
+==================================  ==============  ==============  ============================
+setup slack at SS, every mode       +37.9 / +16.1   at least +15 /  the sign-off's slack check,
+                                    ps              +10 ps          and a goal
+hold slack at SS, TT and FF         +9.1 / +7.1 ps  at least +5 ps  the sign-off's slack check,
+                                                    at both         and a goal
+power at the virus workload         59.5 / 583.0    at most 57.5 /  the sign-off's power check,
+                                    mW              564.0 mW        and a goal
+drop on the worse rail              1.88 / 13.3 mV  no higher       the sign-off's ir check
+SLVT cells                          3,619 / 7,281   no more, and    ``make check-slvt``
+                                                    the share
+                                                    within 25%
+hold cells at the top               3,733           fewer           ``make check-hold-cells``
+skew                                18.7 ps SS,     within 60 /     ``make check-skew`` and
+                                    22.5 ps FF /    120 ps          ``make check-flat-timing``
+                                    70.5 ps FF
+==================================  ==============  ==============  ============================
+
+Figures are given as partition / top. The SLVT counts are those of
+``make check-slvt`` on release 1.1's layouts, and the hold cells are the
+cells that hold repair and the hold ECO name (``hold*`` and
+``eco_hold*``), which counts 3,733 on release 1.0's and release 1.1's top.
+Lower power cannot come from moving activity out of the window, so
+``make virus-activity`` holds the workload's activity at both levels.
+
 Frame-error clear
 =================
 

@@ -79,3 +79,17 @@ to_ns = "virus_end_ns"
 [[rebuilt]]
 committed = "signoff/enc_part.feeds.toml"
 built = "build/enc_part/enc_part.feeds.toml"
+
+# Release 1.2's targets, which the specification sets from the breakdown of
+# release 1.1's virus power
+[[goal]]
+figure = "power_mw"
+max = 57.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

@@ -137,3 +137,17 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func", "bist"]
 reason = "scan_in carries data only in mode shift, where it is timed against scan_clk. In func and bist scan_en is held at 0, so no flop and no partition loads from it, and its paths are false there."
+
+# Release 1.2's targets, which the specification sets from the breakdown of
+# release 1.1's virus power
+[[goal]]
+figure = "power_mw"
+max = 564.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.01
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
