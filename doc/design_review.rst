@@ -332,3 +332,106 @@ the released interface document and RTL. Cases 26 to 30 are its findings.
      - The ``tck`` flops go on the ``tck`` tree and stay off the chains. The
        leaf and chain step applies to the clk flops only.
      - the ECO's clocks check and the scan shift check through every chain
+
+Review of the base-layer spin
+=============================
+
+The plan's release 1.2, which folds the frame-error clear into the RTL and
+recovers power at the virus workload by a base-layer spin, was reviewed by
+one review from the requirements, the plan, and the released specification,
+run records and configurations. Cases 31 to 38 are its findings. Its first
+draft allowed RTL changes for power and set the top's power target 15%
+lower. Both were taken out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 35 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 31
+     - An RTL change for power could lighten the workload unseen. The
+       gap-read stress keeps the 128 tree registers and some 2,350 cells
+       before them switching in every cycle, while their results are used
+       in 64 cycles of 288. A clock gate or operand mask outside the gap
+       phase changes nothing at the ports, so the bench, each netlist's
+       equivalence with its own RTL and the activity table (which reported
+       and exited 0) would all pass.
+     - serious
+     - No RTL change for power. The folded RTL is proved equal to release
+       1.1's patched RTL, and ``make virus-activity`` fails when the
+       workload's activity is missing at either level.
+     - ``make equivalence-fold`` (the text of every RTL file, then the
+       top's synthesized netlist against release 1.1's patched RTL), and
+       ``make virus-activity`` with its self-test, which fails on an idle
+       tree register
+   * - 32
+     - Levers judged before routing would be judged on noise. At one
+       commit the routing stage and the hold ECO inserted 1,541 of the
+       top's 2,863 hold cells, setup moved from -18.3 ps at global route to
+       +7.0 ps routed, and two runs of the same inputs differed by 12 ps,
+       more than the margins being traded.
+     - serious
+     - Levers are screened at global route and decided on the routed,
+       extracted database with the sign-off's slack and power items.
+       Differences under about 12 ps of slack are taken as noise.
+     - the run record of the partition's levers
+       (``runs/enc_part/power_levers.rst``), with routed figures
+   * - 33
+     - The top's power target had no source. The top's hold cells take
+       about 1.4 mW, its leakage 0.17 mW and its whole clock tree 7.5 mW, so
+       even all three at zero would not give 16 mW. The read-return and
+       ingest buses' wire charge cannot move up a layer.
+     - serious
+     - Each level's target comes from the measured breakdown with the lever
+       behind it, and the block must still come out at least 3% lower,
+       mostly from the partitions.
+     - the breakdown (virus workload document, section Power by kind;
+       ``runs/power_breakdown_1_1.rst``), the specification's power
+       targets and the power goals of both configurations
+   * - 34
+     - Fewer hold cells would break an SLVT share target. At 7,283 SLVT
+       cells in 47,049, removing 2,233 hold cells (3 of them SLVT) raises
+       the share from 15.48% to 16.25%.
+     - serious
+     - The SLVT target is a count of SLVT cells a level, no more than
+       release 1.1's, beside the 25% share.
+     - ``make check-slvt``, which reports and holds each level's count
+       (3,619 and 7,281 at release 1.1)
+   * - 35
+     - Targets that the sign-off does not list cannot be goals. The run
+       lists no hold-cell count or SLVT share, and its skew leaves out the
+       SRAM clock pins, so goals on them could not run, and a check that
+       cannot run fails.
+     - serious
+     - Goals only on power, setup and hold slack. Hold cells, SLVT count
+       and both skews are the project's own checks, with misses listed
+       under keys without a colon.
+     - the goals of both configurations, and ``make check-hold-cells``,
+       ``make check-slvt``, ``make check-skew`` and ``make
+       check-flat-timing`` in the own checks of ``make signoff``
+   * - 36
+     - The lock breaks the older releases' sign-off. Release 1.0 and 1.1
+       commits hold the unpatched bench in ``tb/``, so their sign-off now
+       fails its lock check.
+     - minor
+     - The README names the commands that build each older release and
+       says that their sign-off compares today's lock.
+     - the README
+   * - 37
+     - The fold missed the partition's bench. The partition's design
+       description lists the top's RTL for its bench and would lack the new
+       module.
+     - minor
+     - The fold updates both design descriptions.
+     - the partition's bench, coverage and mutant runs on the folded RTL
+   * - 38
+     - Baseline figures were wrong: the ECO'd top's setup is +16.1 ps, the
+       partition's skew of 18.7 ps is at SS (22.5 ps at FF), and release 1.1
+       added cells in free sites rather than keeping the base layers.
+     - minor
+     - Fixed in the plan and in the specification's targets.
+     - the specification's table of release 1.2's targets
