@@ -34,10 +34,9 @@ Hand-off views
 ``make handoff`` builds the views from a clean checkout into
 ``build/handoff/enc_top`` and ``build/handoff/enc_part``. Both levels are
 delivered, so that you can time the top flat with the partitions' netlists
-and parasitics. ``make handoff-eco`` builds release 1.1's top, the ECO'd top
-with FRAME_CLEAR, into ``build/handoff/enc_top_frame_clear`` with the same
-files. Release 1.1 keeps release 1.0's partition views, pins, pin order,
-outline and partition placement, so only the top's views change.
+and parasitics. From release 1.2 the top holds FRAME_CLEAR in its own RTL
+and layout. Release 1.1's ECO'd top is built from its own commit (README,
+section Older releases).
 
 ============  ==========================  ==============================================
 View          Files in each level folder  Content
