@@ -28,9 +28,11 @@ TOP_WEST = re.compile(r"^(in\d+_|rr_in_)")
 TOP_EAST = re.compile(r"^(rr_out_|tck$|tms$|tdi$|tdo$|trst_n$|scan_en$|test_mode$|scan_in|scan_out)")
 TOP_CHANNEL = re.compile(r"^ch(\d+)_")
 
-# Scan is full scan with the TAP excluded. The TAP's flops and the reset and
-# status synchronizers have asynchronous resets, so they have no scan twin.
+# Scan is full scan with the TAP excluded. The reset and status
+# synchronizers have asynchronous resets, so they have no scan twin. The
+# TAP's clear mask has no reset and is kept out by name.
 TOP_SCAN_EXCLUDED = re.compile(r"(^u_tap\.|sync\.)")
+TAP_FLOP = re.compile(r"^u_tap\.")
 
 
 class CheckError(Exception):
@@ -426,8 +428,9 @@ def check_scan(design, chains, report, excluded=None):
     plain = [name for name, master in masters.items() if is_plain_flop(master)]
     scan = [name for name, master in masters.items() if master.startswith("SDF")]
     if excluded:
-        kept = [name for name in plain if masters[name].startswith("DFFASR") and excluded.search(name)]
-        print(f"  info {len(kept)} flops with an asynchronous set or reset stay out of scan (TAP and synchronizers)")
+        kept = [name for name in plain
+                if excluded.search(name) and (masters[name].startswith("DFFASR") or TAP_FLOP.match(name))]
+        print(f"  info {len(kept)} TAP flops and synchronizers with an asynchronous set or reset stay out of scan")
         plain = [name for name in plain if name not in set(kept)]
     report.check(not plain, "every flop is a scan flop", f"{len(scan)} scan, {len(plain)} plain"
                  + (f", first {plain[0]} ({masters[plain[0]]})" if plain else ""))
