@@ -80,6 +80,27 @@ BOUND_SELF_TESTS = {
 TIME_LIMIT_S = 1200
 
 
+# The decoder's check that a set in the cycle of a clear wins is a
+# concurrent assertion with disable iff, which the formal front end does not
+# read. The bench checks it in every run, and none of these proofs reads the
+# frame-error bits, so the proofs take a copy of the decoder without it.
+DECODER = "rtl/top/enc_frame_decoder.sv"
+FORMAL_RTL = ROOT / "build" / "formal" / "formal_rtl"
+
+
+def formal_decoder(source=ROOT):
+    """Write the decoder without its concurrent assertion and return the copy's path."""
+    lines = (source / DECODER).read_text().splitlines(keepends=True)
+    kept = [line for line in lines if not line.lstrip().startswith("assert property")]
+    if len(lines) - len(kept) != 1:
+        sys.exit(f"prove_mutants: expected one concurrent assertion in {DECODER}, found {len(lines) - len(kept)}")
+    folder = FORMAL_RTL if source == ROOT else source / "formal_rtl"
+    folder.mkdir(parents=True, exist_ok=True)
+    copy = folder / pathlib.Path(DECODER).name
+    copy.write_text("".join(kept))
+    return copy
+
+
 def run(command, log, cwd):
     """Run a tool with its output in log, and stop it with its children at the time limit."""
     with open(log, "w") as handle:
@@ -97,6 +118,7 @@ def run(command, log, cwd):
 def prove_property(sby, task, out):
     prefix = ROOT / out / pathlib.Path(sby).stem
     prefix.parent.mkdir(parents=True, exist_ok=True)
+    formal_decoder()
     log = pathlib.Path(f"{prefix}_{task}.log")
     code = run(["sby", "-f", "--prefix", str(prefix), str(ROOT / sby), task], log, ROOT)
     return code == 0, log
@@ -146,7 +168,8 @@ def prove_bound(name, level, harness, out, patch=None):
     if level == "enc_top":
         part = json.loads((ROOT / "designs" / "enc_part.json").read_text())["files"]
         own = [name for name in own if name not in part and name not in setup["skip"]]
-    files = [ROOT / setup["stubs"], ROOT / harness] + [source / name for name in own]
+    files = [ROOT / setup["stubs"], ROOT / harness]
+    files += [formal_decoder(source) if name == DECODER else source / name for name in own]
 
     (work / "proof.sby").write_text(
         f"[options]\nmode prove\ndepth {setup['depth']}\n\n[engines]\n{setup['engine']}\n\n[script]\n"

@@ -51,8 +51,11 @@ module enc_tap (
   output logic        tdo,
   input  logic [35:0] status,
   output logic        bist_request,
-  output logic        gap_stress
+  output logic        gap_stress,
+  input  logic        clear_acknowledge,
+  output logic        clear_request,
+  output logic [7:0]  clear_mask
 );
-  (* anyseq *) logic [2:0] value;
-  assign {tdo, bist_request, gap_stress} = value;
+  (* anyseq *) logic [11:0] value;
+  assign {tdo, bist_request, gap_stress, clear_request, clear_mask} = value;
 endmodule
