@@ -15,7 +15,8 @@ CORNERS := ss tt ff
 MODES := func shift bist
 
 .PHONY: all vectors model-test synth floorplan pdn place cts route final views \
-        handoff equivalence check-floorplan check-flow bench mutants early ci signoff pictures \
+        handoff equivalence check-floorplan check-flow bench mutants bench-part bench-top mutants-part \
+        mutants-top early ci signoff pictures \
         signoff-part signoff-top own-checks equivalence-fold clean
 
 all: final views handoff
@@ -198,12 +199,19 @@ $(SRAM_VIEWS) &: scripts/sram_power_views.py
 
 # Sign-off command: function checks with coverage, mutants and early
 # constraint checks
-bench: $(SRAM_VIEWS)
+bench: bench-part bench-top
+mutants: mutants-part mutants-top
+
+bench-part: $(SRAM_VIEWS)
 	signoff run signoff/enc_part.toml --only lock,design,bench,coverage --out build/signoff/enc_part-bench
+
+bench-top: $(SRAM_VIEWS)
 	signoff run signoff/enc_top.toml --only lock,design,bench,coverage --out build/signoff/enc_top-bench
 
-mutants: $(SRAM_VIEWS)
+mutants-part: $(SRAM_VIEWS)
 	signoff run signoff/enc_part.toml --only mutants -j 4 --out build/signoff/enc_part-mutants
+
+mutants-top: $(SRAM_VIEWS)
 	signoff run signoff/enc_top.toml --only mutants -j 4 --out build/signoff/enc_top-mutants
 
 early: $(PART)/placed.odb $(TOP)/placed.odb $(SRAM_VIEWS)
@@ -211,10 +219,12 @@ early: $(PART)/placed.odb $(TOP)/placed.odb $(SRAM_VIEWS)
 	signoff run signoff/enc_top.toml --early $(TOP)/placed.def --out build/signoff/enc_top-early
 
 # Continuous integration: the checks that every landing must pass
+# The top's mutant run is the longest part (about 20 minutes), so every
+# function check and the layout run beside it.
 ci:
 	$(MAKE) model-test
-	$(MAKE) -j3 bench mutants final
-	$(MAKE) check-floorplan check-flow early equivalence prove-mutants
+	$(MAKE) -j6 -Orecurse bench-part bench-top mutants-part mutants-top final prove-mutants
+	$(MAKE) check-floorplan check-flow early equivalence
 
 # Whole sign-off of every level from a clean checkout, then the project's own
 # checks on the routed layout. The partition's run must pass before the top's
