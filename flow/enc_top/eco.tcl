@@ -1,4 +1,4 @@
-# Top hold ECO
+# Top hold ECO and threshold recovery
 
 source flow/common/settings.tcl
 source flow/common/platform.tcl
@@ -115,6 +115,82 @@ if {$inserted > 0} {
   route_in_detail eco_drc.rpt
   time_extracted_wires
 }
+
+# Swap SLVT data cells to RVT or LVT where setup allows
+# The twins share the SLVT cell's size and pins, so the routed wires stay.
+# Cells with the most setup slack go first, each to the slowest twin that
+# keeps the routing stage's setup margin at SS. A slower data cell only
+# adds hold, and the clock trees keep their SLVT buffers. With a margin of
+# 15 ps sign-off read the read-return hops 12 ps worse than this flow.
+proc setup_slack {cell} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# List the SLVT data cells that have the margin
+set slvt_cells {}
+foreach cell [get_cells * -filter "ref_name =~ *_ASAP7_75t_SL"] {
+  dict set slvt_cells [sta::sta_to_db_inst $cell] $cell
+}
+set candidates {}
+foreach inst [[block] getInsts] {
+  if {![dict exists $slvt_cells $inst]} {
+    continue
+  }
+  regexp {^(\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $base] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set clocked 1
+    }
+  }
+  if {$clocked} {
+    continue
+  }
+  set cell [dict get $slvt_cells $inst]
+  set slack [setup_slack $cell]
+  if {$slack >= $route_setup_margin} {
+    lappend candidates [list $inst $cell $base $slack]
+  }
+}
+
+# Swap each, the roomiest first, and take back what breaks the margin
+set swapped {R 0 L 0}
+foreach candidate [lsort -real -decreasing -index 3 $candidates] {
+  lassign $candidate inst cell base
+  set original [$inst getMaster]
+  if {[setup_slack $cell] < $route_setup_margin} {
+    continue
+  }
+  set kept 0
+  foreach vt {R L} {
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$vt]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $twin
+    if {[setup_slack $cell] >= $route_setup_margin} {
+      dict incr swapped $vt
+      set kept 1
+      break
+    }
+  }
+  if {!$kept} {
+    $inst swapMaster $original
+  }
+}
+puts "vt recovery: [llength $candidates] SLVT data cells with $route_setup_margin ps of setup, [dict get $swapped R] to RVT, [dict get $swapped L] to LVT"
+report_corner_slacks vt_recovery
 
 count_cells eco
 save_stage eco

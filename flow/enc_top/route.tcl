@@ -26,17 +26,10 @@ global_route -verbose -congestion_report_file [build_file route_congestion.rpt]
 estimate_parasitics -global_routing
 report_corner_slacks global_route
 
-# Repair setup on the global routes and route the changed nets again
-# Hold waits for extracted wires. The global routes' estimate puts the
-# west half of the tree up to 60 ps later than extraction does, and hold
-# repair on it pads port paths that the routed tree does not need.
-global_route -start_incremental
-repair_timing -setup -setup_margin $route_setup_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file [build_file route_congestion_incremental.rpt]
-estimate_parasitics -global_routing
-count_cells global_route
-report_corner_slacks repaired_global_route
+# Leave setup to the repair on extracted wires
+# The global routes' estimate read setup at -76 ps where the routed wires of
+# the same netlist read -13 ps. A repair on it resized 15,500 cells, 7,800 of
+# them to another threshold, and added 4,000 SLVT cells.
 
 # Route in detail
 route_in_detail route_first_drc.rpt
