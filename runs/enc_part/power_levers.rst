@@ -199,3 +199,270 @@ Not checked
 * The scan shift, equivalence and reset checks on trial 2's routed netlist.
 * Chain order by clock leaf, which would reach the 1,723 scan hold cells,
   and the insertion delay, which none of the tree settings lowered.
+
+Chain order and insertion
+-------------------------
+
+Two more levers were tried on the partition: the scan chains stitched
+again by clock leaf once the tree stands (trial 3), and that with a clock
+tree built on a propagated clock, which lowers the insertion (trial 4).
+Neither trial has the 60 ps leaves or the placer setting of trials 1 and
+2. Every figure below comes from a clone of commit f715f59 with its own
+build folder, built and priced with the commands at the head of this
+record. The flow of trial 4 is that commit with two changes, a new
+procedure ``order_scan_chains_by_leaf`` in the scan stitch script and a
+changed tree stage. The baseline figures are those of the Results table
+and were not run again.
+
+Chain order by clock leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement stitches the chains by location before the tree exists, so
+the chain order does not follow the leaves. Each SI pin of the baseline's
+routed netlist was traced back through its hold cells to the flop that
+drives it, and the two flops' clock paths were compared:
+
+=================================  ======  ======  ==========
+Hops of the baseline               hops    padded  hold cells
+=================================  ======  ======  ==========
+between flops of one leaf          4,961   3       3
+between flops of two leaves        3,619   1,516   1,709
+from a scan input port             8       7       20
+=================================  ======  ======  ==========
+
+Hops between leaves whose clock paths part just below the root pair were
+padded in 1,414 of 1,573 cases, and hops between leaves of one parent in 3
+of 1,522. The SI hold cells pay for skew across the tree. The table
+counts 1,732 hold cells on SI paths, because 9 of them reach SI through a
+repeater and are not among the 1,723.
+
+The estimate was small. The sign-off prices the 1,723 SI hold cells at
+0.068 mW of the 0.629 mW of hold cells, 0.04 uW a cell, because they switch
+only with the launching flop's output. The hold cells at flop data inputs
+(466 cells, 0.379 mW, 0.8 uW a cell) and in logic (290 cells, 0.141 mW)
+carry the workload's data and are not reached by the chain order. So the
+lever is worth at most 0.07 mW in hold cells, plus a little chain wire
+(19,036 um of hop length before, about 15,300 um after, in Manhattan
+distance between the flops).
+
+The tree stage now stitches the chains again after the tree and the SRAM
+clock drivers are built and before setup and hold repair. It walks the tree
+from ``clk``, takes the leaves of one parent together and the nearest group
+first, starting at ``scan_in[0]``, and orders the flops of a leaf by nearest
+neighbour. The order is cut into the first stitch's lengths (1,073 and
+1,074 flops), with the same synchronizer rule. The ports and their port
+buffers stay, the buffers that the placement's repairs had put on the old
+chains are removed, and a new ``scan_out_buffer_<n>`` is placed at each
+last flop. The placement still stitches by location, so that its repairs
+see the chain loads. The tree stage of trial 4 reported::
+
+    scan order: 35 buffers of the old chains removed
+    scan chain 0: 1073 flops, ... 1056 of 1072 hops within a leaf
+
+The new chain ends can lie far from the ``scan_out`` pins. Before the
+setup repair of the tree stage, ``scan_out[1]`` misses by 71.3 ps and
+``scan_out[3]`` by 41.5 ps, and the repair mends both.
+
+Routed, trial 3 has 900 hold cells against 2,529, of which 23 lead to SI.
+The hold cells' power fell by only 0.060 mW, as estimated, and the
+partition by 0.064 mW. The routed repairs put in 3,739 SLVT cells, 120
+over the count that the specification allows, so the chain order is not
+kept on its own.
+
+Insertion
+~~~~~~~~~
+
+The baseline's insertion comes from six cells on every register path
+(path depth 6 - 6), not from wire. The worst setup path of the routed
+baseline gives the launch clock at SS::
+
+     1    2.5   23.9    9.3    9.3 ^ clk (in)
+     1    9.7   33.7   21.6   30.9 v clkbuf_0_clk/Y (INVx4_ASAP7_75t_R)
+     3   12.7   34.1   32.8   63.6 ^ clkbuf_leaf_0_clk/Y (INVx8_ASAP7_75t_R)
+     4   27.7   34.4   48.9  112.5 ^ clkbuf_1_0_0_clk/Y (BUFx24_ASAP7_75t_R)
+     6   21.5   28.3   59.6  172.1 ^ clkbuf_2_3_0_clk/Y (BUFx24_ASAP7_75t_R)
+     9   19.3   26.6   46.9  219.0 ^ clkbuf_4_9__f_clk/Y (BUFx24_ASAP7_75t_R)
+    39   24.2   45.8   55.5  274.6 ^ clkbuf_leaf_72_clk/Y (BUFx10_ASAP7_75t_R)
+
+The root is an INVx4 at the ``clk`` pin and an INVx8 38 um inside, which
+drives the two clock gates (ICGx1) and one BUFx24. Below them come three
+buffer levels of BUFx24, BUFx16f, BUFx12f and BUFx12 on fanouts of 1 to 13,
+then 241 leaves, nearly all BUFx10, of 26 to 46 registers. A BUFx24 takes
+41 to 46 ps at SS in the kit's Liberty at 5 to 20 fF, so four buffer levels
+cost about 200 ps. The routed clock wire per level, from the pin down, is
+3, 38, 43, 134, 670, 2,001 and 9,745 um, and the last hop to a register
+pin adds 1 to 2 ps.
+
+The depth is the builder's answer to the clock's state. The tree stage
+builds the tree on the ideal clock of the placement's constraints and
+propagates the clock only afterwards. Screened on the placed baseline, each
+build in a session of its own, the same options on a clock propagated first
+give a shallower tree:
+
+=============================  ============  ============  ============
+Tree stage, placed baseline    ideal clock   propagated    propagated,
+                                             clock         60 ps leaves
+=============================  ============  ============  ============
+mean register arrival, SS      255.4 ps      190.0 ps      192.7 ps
+mean register arrival, FF      139.8 ps      114.1 ps      114.6 ps
+clock cells / leaves           274 / 241     210 / 185     169 / 144
+path depth                     6 - 6         4 - 5         4 - 5
+tree power at TT               5.870 mW      5.720 mW      5.350 mW
+=============================  ============  ============  ============
+
+The tree power is the session's own at TT with the clock's activity, which
+reads the baseline's tree 0.23 mW above the sign-off. On the ideal clock,
+the builder's settings against skew on purpose, an estimate of the wires
+first or ``set_wire_rc -clock`` again before the build all gave the
+baseline's tree, a BUFx12f root (``-root_buf``) gave 262.8 ps and a build
+that ignores the data paths 290.6 ps. The propagated clock is needed but
+not enough: with it, a BUFx16f root gave 213.2 ps and a ``-buf_list``
+without BUFx24 258.2 ps, so the builder's own choice of cells is kept.
+
+Note that a second ``clock_tree_synthesis`` in one session starts on the
+clock that the first one propagated. The first screens ran variants one
+after another in one session, so each variant after the first was built on
+a propagated clock, and they were repeated one session each.
+
+The estimate was 65 ps less insertion at SS and 26 ps at FF, about
+0.15 mW in the tree and fewer hold cells, with the leaf slew unchanged.
+The tree stage therefore calls ``set_propagated_clock`` before
+``clock_tree_synthesis``. In trial 4 the builder gave a latency of 192.4 to
+204.0 ps at SS against 262.8 to 271.5 ps, with 185 leaves, a path depth of
+4 to 5 and the largest slew at a register 45.7 ps. A BUFx12f root 18 um
+from the pin drives the two clock gates, a BUFx12 and a BUFx24. Registers
+that no gate clocks are four cells deep and the gated ones five, and 32 of
+the 75 leaves behind the gates drive 64 registers each. The routed wire per
+level is 18, 134, 285, 1,099, 5,522 and 5,271 um.
+
+Results of the two trials
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures are as in the Results table. The views' insertion is the maximum
+clock tree path of ``enc_part_ss.lib`` and ``enc_part_ff.lib`` at zero
+input slew, which the top reads.
+
+=================================  ===============  ===============  ===============
+Figure                             Baseline         Trial 3          Trial 4
+                                                    (chain order)    (and clock
+                                                                     propagated)
+=================================  ===============  ===============  ===============
+power                              59.463           59.399           59.003
+clock tree buffers and inverters   5.639            5.632            5.492
+clock gates                        0.004            0.004            0.004
+register clock pins                12.265           12.265           12.264
+registers, data part               1.940            1.941            1.938
+combinational logic                4.584            4.666            4.635
+logic restructured by the flow     0.103            0.050            0.000
+hold and delay cells               0.629            0.569            0.366
+repeaters and port buffers         4.765            4.737            4.768
+SRAMs (29.0 fixed)                 29.536           29.535           29.536
+leakage (in the kinds above)       0.061            0.065            0.055
+setup, SS                          +37.9 ps         +42.1 ps         +34.2 ps
+hold, SS / TT / FF                 +29.5 / +19.2 /  +34.5 / +21.2 /  +30.9 / +22.1 /
+                                   +9.1 ps          +11.2 ps         +11.7 ps
+skew, SS / FF                      18.7 / 22.5 ps   20.2 / 22.0 ps   21.2 / 18.8 ps
+SLVT cells                         3,619            3,739            2,987
+cells                              52,461           50,847           50,207
+hold cells / flow repeaters        2,529 / 5,468    900 / 5,460      446 / 5,390
+clock leaves / levels              241 / 6          241 / 6          185 / 5
+insertion, SS / FF                 254.5 / 139.6    254.0 / 139.2    188.4 / 113.1
+                                   ps               ps               ps
+views' insertion, SS / FF          255.5 / 147.5    254.7 / 147.3    183.5 / 117.1
+                                   ps               ps               ps
+sign-off time                      19 min           21 min           15 min
+=================================  ===============  ===============  ===============
+
+Trial 4 saves 0.460 mW (0.8%). The tree gives 0.147 mW, as estimated, and
+the hold cells 0.263 mW, because the lower insertion leaves less skew and
+variation to pad at data inputs and in logic too (212 and 169 hold cells,
+against 466 and 290). The logic from synthesis and the logic that the flow
+restructures fell by 0.05 mW together, and the other kinds moved by less.
+The maximum clock path of the views fell by 72 ps at SS and by 30 ps at FF.
+The clk pin of the views now loads the top's tree with 4.70 fF against
+2.45 fF, because the root stands 18 um inside.
+
+The workload's activity of the partition is unchanged in trial 4
+(``scripts/virus_activity.py``: the gap SRAMs read in every cycle, the
+tree registers at 0.515 toggles a cycle on average). The flow with the
+final text of both scripts, built again in another folder, gave the same
+``final.def`` byte for byte.
+
+The first sign-off run of trial 4 was written while the machine's disk
+was full. Its power item read empty constraint files and gave 58.803 mW,
+so it was discarded and the run repeated. The figures above come from the
+second run. Both sign-offs ran beside another engineer's top sign-off.
+
+Checks on trial 4
+~~~~~~~~~~~~~~~~~
+
+========================================  =====================================
+Check                                     Result
+========================================  =====================================
+``make check-skew CHECK_STAGE=final``     pass, 21.2 ps at SS, 18.8 ps at FF
+``scripts/check_slvt.py`` on              pass, 2,987 SLVT cells (at most
+``final.def``, ``--max-counts 3619``      3,619), 5.95%
+scan shift of the partition alone         **fail**: every chain shifts right,
+                                          but the simulator exits 1
+equivalence of the routed netlist with    pass, and its self-test fails the
+the RTL                                   changed netlist as it must
+reset check on the routed netlist         pass
+virus activity                            pass
+========================================  =====================================
+
+The scan shift was run on the netlist that ``make check-skew`` writes,
+with the stitch report of the tree stage::
+
+    python3 scripts/check_scan_shift.py --level enc_part \
+      --netlist build/checks/netlists/enc_part_final.v \
+      --stitch-log build/enc_part/cts.log --simulator '<CHECK_SIMULATOR>'
+
+All eight chains come out after 1,073 or 1,074 cycles with the expected
+polarity and none of the 64 bits wrong. The payload SRAMs' model then
+stops the run::
+
+    scan_shift_part_tb.dut.u_payload_even.u_sram: word 248 read again with no write since its last read
+    scan_shift_part_tb.dut.u_payload_odd.u_sram: word 248 read again with no write since its last read
+    scan shift check FAIL: the simulator exited 1
+
+The rule that a payload word is read once after each write belongs to the
+function. In shift nothing holds the payload SRAMs off, so their enables
+and addresses follow the values that pass through the chains, and in
+trial 4 they read word 248 in three cycles running (cycles 595 to 597).
+The same check passes on the baseline and on trial 3, whose chains are
+also ordered by leaf. ``make check-scan-shift`` reads the placement's
+stitch report, whose chain lengths are the same.
+
+Decision
+~~~~~~~~
+
+The chain order alone (trial 3) is dropped, because its SLVT count breaks
+the limit for a gain of 0.06 mW. Trial 4, with both changes, is kept at the
+partition: 59.003 mW, 1.50 mW above the 57.5 mW target, with setup, hold,
+skew and the SLVT count within their targets. The top's registers would
+wait 72 ps less for the partitions at SS, the opposite of trial 2. Trial 4
+is held back from the head of main until the scan shift check passes and
+the top has been built on its views.
+
+Of the flow changes, the new procedures in the scan stitch script are
+called by the partition's tree stage alone. The top's flow sources the
+same script but does not call them, so its layout does not change, but
+make runs every stage of the top again because the common flow files
+changed.
+
+Not checked
+~~~~~~~~~~~
+
+* The scan shift failure above. It needs a change to the bench or the SRAM
+  model, or the payload SRAMs held off in test mode, which is an RTL
+  change that the spin cannot take.
+* The whole sign-off of trial 4. Only slack and power were run, so the ir,
+  clocks, electrical, routing and layout checks are open.
+* The top on trial 4's views: its flow, sign-off, flat timing, hierarchy
+  skew, hold cells and scan shift.
+* The 60 ps leaves of trials 1 and 2 on the propagated clock. The tree
+  stage screen gives 192.7 ps at SS and 0.37 mW less in the tree than the
+  propagated tree, so the first lever may now come without its insertion
+  cost. It was not laid out.
+* Chain ends near the ``scan_out`` pins, which would spare the buffers
+  that the tree stage's setup repair adds on the new tails.
