@@ -18,6 +18,14 @@ BENCHES = {"enc_part": "tests/scan_shift_part_tb.sv", "enc_top": "tests/scan_shi
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d*'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[(){}\[\]:;,.=#]")
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 STITCH_LINE = re.compile(r"^scan chain (\d+): (\d+) flops, ")
+PORT = re.compile(r"\b(input|output|inout)\s+(?:logic|wire|reg)?\s*(\[[^\]]*\])?\s*(\w+)")
+
+# In shift the chains drive the SRAMs' enables and addresses, where the bench
+# models' functional access rules (the payload read order) do not hold. The
+# check therefore simulates its own SRAM models, and each must keep the module
+# name and ports of the bench model that it stands for.
+SHIFT_SRAM_MODELS = {name: f"tests/models/shift_{Path(name).name}" for name in SRAM_MODELS}
+BAD_SRAM_MODEL = "tests/cases/check_scan_shift_bad_sram.sv"
 
 BENCH_LINES = [
     ("start", re.compile(r"^SCAN level (\S+): (\d+) chains, (\d+) shift cycles, (\d+) pattern bits$")),
@@ -246,6 +254,34 @@ def stitch_report(path):
     return lengths
 
 
+# SRAM models
+
+def module_ports(path):
+    if not path.exists():
+        raise CheckError(f"missing {path}")
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", path.read_text(), flags=re.S)
+    match = re.search(r"\bmodule\s+(\w+)\s*\((.*?)\);", text, re.S)
+    if not match:
+        raise CheckError(f"{path}: no module header")
+    ports = [(direction, re.sub(r"\s+", "", width), name) for direction, width, name in PORT.findall(match.group(2))]
+    if not ports:
+        raise CheckError(f"{path}: module {match.group(1)} has no ports")
+    return match.group(1), ports
+
+
+def shift_sram_models(pairs=None):
+    """The check's SRAM models, each with the module and ports of its bench model."""
+    models = []
+    for bench_name, own_name in (pairs or SHIFT_SRAM_MODELS).items():
+        module, bench_ports = module_ports(ROOT / bench_name)
+        own_module, own_ports = module_ports(ROOT / own_name)
+        if own_module != module or own_ports != bench_ports:
+            raise CheckError(f"{own_name} does not keep the module and ports of {bench_name}")
+        print(f"  SRAM model {own_name}: {module}, {len(own_ports)} ports as in {bench_name}")
+        models.append(ROOT / own_name)
+    return models
+
+
 # Simulation
 
 def read_bench(lines, log_path):
@@ -301,8 +337,7 @@ def check_level(level, netlist, part_netlist, stitch_log, simulator, time_limit,
             misses.append(f"chain {chain} has {chains[chain][0]} flops in the netlist and {length} in the stitch report")
 
     folder = WORK / "scan_shift" / re.sub(r"\W+", "_", label)
-    listing = write_file_list(folder, [cell_models()] + [ROOT / name for name in SRAM_MODELS]
-                              + files + [ROOT / BENCHES[level]])
+    listing = write_file_list(folder, [cell_models()] + shift_sram_models() + files + [ROOT / BENCHES[level]])
     cycles = max(flops for flops, _ in chains.values()) + PATTERN_BITS + 4
     log_path = folder / "simulation.log"
     top = f"scan_shift_{level.split('_')[1]}_tb"
@@ -334,7 +369,17 @@ def self_test(simulator, time_limit):
         misses = []
     caught = misses == ["chain 2"]
     print(f"  {'ok  ' if caught else 'FAIL'} the case fails on chain 2 alone")
-    return 0 if caught else 1
+    failures = 0 if caught else 1
+
+    print(f"self-test {BAD_SRAM_MODEL}: the payload SRAM model has one address bit short")
+    try:
+        shift_sram_models({SRAM_MODELS[0]: BAD_SRAM_MODEL})
+        refused = False
+    except CheckError as error:
+        print(f"  error: {error}")
+        refused = True
+    print(f"  {'ok  ' if refused else 'FAIL'} the model is refused")
+    return failures + (0 if refused else 1)
 
 
 def main():
