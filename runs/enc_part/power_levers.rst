@@ -466,3 +466,190 @@ Not checked
   cost. It was not laid out.
 * Chain ends near the ``scan_out`` pins, which would spare the buffers
   that the tree stage's setup repair adds on the new tails.
+
+Trial 5: slower leaves on the propagated tree
+----------------------------------------------
+
+Trial 5 is trial 4 with the 60 ps leaf aim of trials 1 and 2
+(``clock_max_slew 60`` in the partition's settings). On the ideal clock the
+slower leaves raised the insertion, but the tree-stage screen of the
+propagated tree gave 192.7 ps at SS and 0.37 mW less in the tree, so the
+lever was laid out again on trial 4. The estimate was 0.37 mW from the
+tree, with the insertion and the hold cells unchanged.
+
+Every figure of this section comes from a clone of commit 0215c6d with its
+own build folder, built and priced with the commands at the head of this
+record. The flow is that commit with trial 4's two changes and the new leaf
+aim. The scan shift check is the one described below. The trial 4 figures
+are those of the record and were not run again.
+
+Tree and routed layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage reported fewer and fuller leaves at the same depth::
+
+    [INFO CTS-0100]  Leaf buffers 144
+    [INFO CTS-0102]  Path depth 4 - 5
+    [INFO CTS-0901]  Latency 195.4 - 203.2 ps, skew 7.8 ps, largest slew at a register 54.7 ps, wire 11381 um
+
+So 169 clock cells were built against trial 4's 210, as the screen gave,
+and most leaves drive 57 to 64 registers. The stitch by leaf kept
+1,053 to 1,056 hops of each chain within a leaf. The routed and extracted
+tree gives a mean register arrival of 192.4 ps at SS and 115.1 ps at FF,
+4 and 2 ps above trial 4, and the views' maximum clock tree path is 3.8
+and 3.2 ps lower. The insertion did not rise beyond the noise.
+
+The worst register clock pin is at 46.0 ps at TT on the flow's extraction
+of ``final.spef``, against 37.6 ps in trial 4, and the sign-off's limit is
+60 ps. The views' ``clk`` pin is 5.55 fF against 4.70 fF in trial 4 and
+2.45 fF in the baseline, with the same BUFx12f root at the same place as in
+trial 4.
+
+Results
+~~~~~~~
+
+Figures are as in the Results table and the table of trials 3 and 4.
+
+=================================  ===============  ===============  ===============
+Figure                             Baseline         Trial 4          Trial 5
+                                                    (chain order,    (and 60 ps
+                                                    clock            leaves)
+                                                    propagated)
+=================================  ===============  ===============  ===============
+power                              59.463           59.003           58.556
+clock tree buffers and inverters   5.639            5.492            5.152
+clock gates                        0.004            0.004            0.004
+register clock pins                12.265           12.264           12.250
+registers, data part               1.940            1.938            1.955
+combinational logic                4.584            4.635            4.580
+logic restructured by the flow     0.103            0.000            0.107
+hold and delay cells               0.629            0.366            0.272
+repeaters and port buffers         4.765            4.768            4.700
+SRAMs (29.0 fixed)                 29.536           29.536           29.536
+leakage (in the kinds above)       0.061            0.055            0.056
+setup, SS                          +37.9 ps         +34.2 ps         +37.9 ps
+hold, SS / TT / FF                 +29.5 / +19.2 /  +30.9 / +22.1 /  +30.9 / +23.6 /
+                                   +9.1 ps          +11.7 ps         +13.8 ps
+skew, SS / FF                      18.7 / 22.5 ps   21.2 / 18.8 ps   15.3 / 14.2 ps
+SLVT cells                         3,619            2,987            3,111
+cells                              52,461           50,207           50,193
+hold cells / flow repeaters        2,529 / 5,468    446 / 5,390      334 / 5,344
+clock leaves / levels              241 / 6          185 / 5          144 / 5
+insertion, SS / FF                 254.5 / 139.6    188.4 / 113.1    192.4 / 115.1
+                                   ps               ps               ps
+views' insertion, SS / FF          255.5 / 147.5    183.5 / 117.1    179.7 / 113.9
+                                   ps               ps               ps
+sign-off time                      19 min           15 min           18 min
+=================================  ===============  ===============  ===============
+
+Trial 5 saves 0.447 mW against trial 4 and 0.907 mW (1.5%) against the
+baseline. The tree gives 0.340 mW of it, close to the estimate. The hold
+cells fell by 0.094 mW (112 cells) and the repeaters by 0.068 mW, and the
+logic from synthesis and the logic that the flow restructures rose by
+0.052 mW together. These moves are within what another placement and its
+repairs can bring, so only the tree's part is counted as the lever. The
+sign-off's worst setup path is inside ``u_back_substitution`` and its worst
+output path ends at ``out_channel`` with +59.0 ps::
+
+    setup/func/SS: 0.037896 ns (at least 0), u_back_substitution.y[34]$_DFF_P_/QN to u_back_substitution.y[37]$_DFF_P_/D
+    hold/func/FF: 0.013774 ns (at least 0), u_back_substitution.t_shift_c[15]$_SDFF_PP0_/QN to u_back_substitution.y[51]$_DFF_P_/SI
+    figures: power_mw=58.556 period_ns=0.68 setup_slack_ns=0.037896 hold_slack_ns=0.013774
+
+The setup and hold differences to trial 4 are under 12 ps and count as
+noise. The layout was built a second time after the comment in the
+settings file was reworded, and gave the same ``final.def``, ``final.v``,
+``final.spef`` and views byte for byte. The workload's activity of the
+partition is unchanged (``scripts/virus_activity.py``: the gap SRAMs read
+in every cycle, the tree registers at 0.515 toggles a cycle on average).
+
+Scan shift check
+~~~~~~~~~~~~~~~~
+
+The scan shift check failed on trial 4 because the bench's payload SRAM
+model enforces the functional read order, which the chains' data breaks in
+shift. The check now simulates SRAM models of its own
+(``tests/models/shift_fakeram_256x64.sv`` and the two others), which keep
+the ports and storage of the bench models but none of their access rules.
+Before each run it compares each model's module name and ports with the
+bench model that it stands for and stops on a difference. The bench and its
+models are unchanged. The self-test still runs the bad netlist, which must
+fail on chain 2 alone, and also gives the check a payload model with one
+address bit short, which must be refused.
+
+============================================  =====================  =======================================
+Netlist                                       Stitch report          Result
+============================================  =====================  =======================================
+self-test                                     none                   pass: chain 2 alone fails, the short
+                                                                     model is refused
+baseline, ``final.v`` of the head's build     ``place.log``          pass, 8 chains
+trial 4, ``final.v``                          trial 4 ``cts.log``    pass, 8 chains
+trial 4, netlist of ``make check-skew``       trial 4 ``cts.log``    pass, 8 chains
+trial 5, netlist of ``make check-skew``       ``cts.log``            pass, 8 chains
+============================================  =====================  =======================================
+
+Every chain comes out after 1,073 or 1,074 cycles with the expected
+polarity and none of the 64 bits wrong, and the simulator exits 0.
+
+Checks on trial 5
+~~~~~~~~~~~~~~~~~
+
+========================================  =====================================
+Check                                     Result
+========================================  =====================================
+``make check-skew CHECK_STAGE=final``     pass, 15.3 ps at SS, 14.2 ps at FF
+``scripts/check_slvt.py`` on              pass, 3,111 SLVT cells (at most
+``final.def``, ``--max-counts 3619``      3,619), 6.20%
+scan shift of the partition alone         pass
+equivalence of the routed netlist with    pass
+the RTL
+reset check on the routed netlist         pass
+virus activity                            pass
+========================================  =====================================
+
+The scan shift was run as for trial 4::
+
+    python3 scripts/check_scan_shift.py --level enc_part \
+      --netlist build/checks/netlists/enc_part_final.v \
+      --stitch-log build/enc_part/cts.log --simulator '<CHECK_SIMULATOR>'
+
+Chain ends near the scan outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This change was weighed and not laid out. All 16 scan ports lie on the
+lower edge (``scan_in`` at x = 134.6 to 216.5 um, ``scan_out`` at 190.6 to
+190.9 um), and the stitch by leaf cuts one walk over the whole partition
+into eight chains, so the chain ends lie 38 to 243 um from their pins.
+Before the tree stage's setup repair ``scan_out[7]`` misses by 118.1 ps
+(71.2 ps at ``scan_out[1]`` in trial 4's log). The repairs mend them with four
+cells more than the port buffer and ``scan_out_buffer_<n>`` of each chain,
+and each of these switches only with one flop's output, so the change is
+worth under 0.01 mW. The routed setup is not limited by the tails. Ending
+every chain at the lower edge would need the walk to return there at each
+cut, at the cost of hops between leaves and chain wire.
+
+Decision
+~~~~~~~~
+
+The 60 ps leaf aim is kept on top of trial 4. Trial 5 prices the partition
+at 58.556 mW, 1.06 mW above the 57.5 mW target, with setup, hold, skew and
+the SLVT count within their targets and the views' insertion 76 ps lower
+than the baseline's at SS. The scan shift check passes on the baseline,
+trial 4 and trial 5. The flow changes are trial 4's two and the new leaf
+aim, and the top's flow still calls only ``stitch_scan_chains``.
+
+Not checked
+~~~~~~~~~~~
+
+* The whole sign-off of trial 5. Only slack and power were run, so the ir,
+  clocks, electrical, routing and layout checks are open. The clocks check
+  reads the leaf slew at TT against 60 ps, which the flow's extraction puts
+  at 46.0 ps.
+* The top on trial 5's views: its flow, sign-off, flat timing, hierarchy
+  skew, hold cells, SLVT share and scan shift. The views' ``clk`` pin is
+  0.85 fF heavier than trial 4's.
+* ``make check-scan-shift``, which also needs the top's netlist. The
+  partition's step was run alone, with the tree stage's stitch report.
+  The placement's report, which the make target reads, gives the same
+  chain lengths.
+* Chain ends near the scan outputs, above.
+* The 1.06 mW still missing at the partition.
