@@ -653,3 +653,31 @@ Not checked
   chain lengths.
 * Chain ends near the scan outputs, above.
 * The 1.06 mW still missing at the partition.
+
+Top on trial 5's views
+----------------------
+
+The top was then built by its own flow on trial 5's views, with the top's
+levers of commit eb360bf (``runs/enc_top/power_levers.rst``), in the same
+clone at commit ce824a4 with trial 5's changes, and priced by the sign-off's
+slack and power items (``--only slack,power -j 4``). That run did not take
+the partition's own run for the partitions, so its power is the top's own
+cells alone.
+
+==================================  ==================  ==================
+Top                                 release 1.1 views   trial 5 views
+==================================  ==================  ==================
+own cells' power                    104.23 mW           105.5 mW
+setup, SS (sign-off)                +16.2 ps            +10.9 ps
+hold (sign-off, worst corner)       +11.3 ps            +7.4 ps
+SLVT cells (share)                  2,564 (5.63%)       2,555 (5.55%)
+hold cells                          1,990               2,451
+setup / hold at the end of flow     +24.0 / +12.2 ps    +23.9 / +11.8 ps
+==================================  ==================  ==================
+
+With eight partitions at 58.556 mW the block comes to about 573.9 mW,
+against the 564.0 mW target and the 565 mW that release 1.2 must reach.
+The top's setup keeps its +10 ps target by 0.9 ps, and the partition's
+earlier clock added 461 hold cells at the top, so the top's clock plan must
+be balanced again for the partition's lower insertion before trial 5 goes
+to the head. None of the ir, clocks, layout or own checks ran on this pair.
