@@ -32,3 +32,10 @@ date,commit,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,re
 2026-12-27,d62aea9,enc_part,make signoff from a clean checkout,final,37.9,0,9.1 FF,0,0,7605,52461,runs/signoff_release_1_1.rst
 2026-12-27,d62aea9,enc_top,make signoff from a clean checkout,final,16.3,0,7.2 FF,0,27380 (M4.W.3),6482,46739,runs/signoff_release_1_1.rst
 2026-12-27,d62aea9,enc_top_frame_clear,make signoff from a clean checkout,final,16.1,0,7.1 FF,0,27003 (M4.W.3),6524,47049,runs/signoff_release_1_1.rst
+2026-12-27,f55c3ed,enc_part,make signoff of the fold from a clean checkout,final,37.9,0,9.1 FF,0,0,7605,52461,runs/signoff_release_1_2_fold.rst
+2026-12-27,f55c3ed,enc_top,make signoff of the fold (top run failed on a full disk),final,,,,,,,,runs/signoff_release_1_2_fold.rst
+2026-12-27,f55c3ed,enc_top,whole top run of the fold again,final,25.2,0,11.1,0,27393 (M4.W.3),6908,46268,runs/signoff_release_1_2_fold.rst
+2026-12-27,31df3e5,enc_part,trials 1 and 2 (60 ps leaves),final,21.5,0,10.2 FF,0,,,51640,runs/enc_part/power_levers.rst
+2026-12-27,f715f59,enc_part,trials 3 and 4 (chain order and propagated tree),final,34.2,0,11.7 FF,0,,,50207,runs/enc_part/power_levers.rst
+2026-12-27,0215c6d,enc_part,trial 5 (slower leaves on the propagated tree),final,37.9,0,13.8 FF,0,,,50193,runs/enc_part/power_levers.rst
+2026-12-27,931e9a9,enc_top,top power levers (no setup repair on global routes and threshold recovery),final,16.2,0,11.3,0,,,45520,runs/enc_top/power_levers.rst
