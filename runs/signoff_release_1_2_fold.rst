@@ -135,3 +135,30 @@ The top's SLVT count is the miss that its power levers then mended
 (``runs/enc_top/power_levers.rst``): the routing stage repaired setup on
 the global routes' estimate, which read -76 ps where the routed wires read
 -13 ps, and moved some 7,800 cells to another threshold.
+
+Checks after the sign-off
+-------------------------
+
+The checks that ``make signoff`` runs after the top's run were run on the
+same build side by side, and every one passed (17:07 to 17:24 UTC):
+
+================================  ==========================================
+Check                             Result
+================================  ==========================================
+IR maps of both levels            written, hot spots named
+``make virus-activity``           both levels pass (run with the check of
+                                  commit 3c5ff50 on this build's outputs):
+                                  every gap SRAM read in every cycle, tree
+                                  registers at least 0.340 toggles a cycle
+                                  (0.515 on average), read-return bits at
+                                  least 0.9996, ingest bits 0.9952 to 0.9962
+                                  per beat
+landing-load drop                 7.11 mV on VDD, 6.19 mV on VSS (release
+                                  1.1: 6.97 and 6.50 mV)
+hand-off timing                   every mode and corner within 9.6 ps of
+                                  the sign-off, the bad SDC differing
+SRAM rule markers                 27,393 of 27,393 on SRAM supply bars
+================================  ==========================================
+
+Not run on this build: the release run (``signoff run --release``) at
+either level, and the own checks on the top's levers, which came after it.
