@@ -162,3 +162,21 @@ SRAM rule markers                 27,393 of 27,393 on SRAM supply bars
 
 Not run on this build: the release run (``signoff run --release``) at
 either level, and the own checks on the top's levers, which came after it.
+
+CI on the fold
+--------------
+
+The first CI run of the folded design (commit f55c3ed) failed in the
+floorplan check: the TAP's clear mask is a plain flop off the chains, and
+the check allowed only flops with an asynchronous reset there. The check
+now keeps the TAP's flops out of the full-scan rule by name (commit
+d778ad6). The mutant proofs of the top then failed to elaborate: the TAP
+stub lacked the clear ports, and the formal front end cannot read the
+decoder's concurrent set-over-clear assertion (``encountered unsupported
+SVA feature``). The stub gained the ports and the proofs read a copy of
+the decoder without that assertion, which the bench checks (commit
+6a98b60). A later CI run failed with no space left on the machine's disk,
+and one collided with a stopped run that still wrote the same folder. The
+first clean pass was commit 0215c6d (29.9 minutes, with a whole top
+sign-off beside it), and commit f6e4010 passed in 24.8 minutes on an
+otherwise idle machine.
