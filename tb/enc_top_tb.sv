@@ -1683,6 +1683,38 @@ module enc_top_tb;
     check_status($sformatf("trst_n %s", label), status, 8'h00, 8'h00, 8'hFF);
   endtask
 
+  // A request held behind a running March has not been served, so trst_n or a
+  // write of 0 withdraws it and only the running March finishes. A second
+  // March would start as the first ends and still be running at the capture.
+  task automatic withdraw_held_request(bit by_trst);
+    logic [35:0] status;
+    logic [1:0] previous;
+    int first_update;
+    string label;
+    label = by_trst ? "trst_n on a request held behind a March" : "bit 0 written to 0 over a request held behind a March";
+    note(label);
+    pulse_rst();
+    wait_cycles(RESET_ACCEPT_EDGES);
+    request_march();
+    first_update = cycle;
+    wait_cycles(800);
+    write_control(1'b1, gap_stress_setting, previous);
+    if (by_trst)
+      pulse_trst();
+    else
+      write_control(1'b0, gap_stress_setting, previous);
+
+    // Read after the first March has ended, inside the time that a second one would take
+    wait (cycle >= first_update + 3400);
+    read_status(status, 12);
+    if (status[0] || !status[1])
+      fail($sformatf("%s: running %b done %b after the first March, so the withdrawn request started a second one", label, status[0], status[1]));
+    wait_cycles(3000);
+    read_status(status, 12);
+    if (status[0] || !status[1])
+      fail($sformatf("%s: running %b done %b, a March after the withdrawn request", label, status[0], status[1]));
+  endtask
+
   task automatic run_reset_tap();
     logic [35:0] status;
     rr_mode = 1;
@@ -1757,6 +1789,10 @@ module enc_top_tb;
           reset_during_request(kind, origin, offset, done_required, done_allowed);
         end
     reset_during_request(RESET_RST, 1, 1500, 1'b0, 1'b0);
+
+    // A held request withdrawn by trst_n and by a write of 0
+    withdraw_held_request(1'b1);
+    withdraw_held_request(1'b0);
 
     // A clean request still runs one March
     note("final March");

@@ -56,7 +56,8 @@ module enc_bist_sequencer (
   assign start = pending & (state == STATE_IDLE);
 
   // Acknowledge the request. In reset served takes the request level, so that a request left over
-  // from before rst_n reads as served and the TAP withdraws it instead of holding it.
+  // from before rst_n reads as served and the TAP withdraws it instead of holding it. A request held
+  // behind a running March follows the level, so trst_n or a write of 0 withdraws it.
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       pending <= 1'b0;
@@ -66,6 +67,8 @@ module enc_bist_sequencer (
         pending <= 1'b0;
       end else if (start_request && !request_seen) begin
         pending <= 1'b1;
+      end else if (!start_request) begin
+        pending <= 1'b0;
       end
       if (start) begin
         served <= 1'b1;
