@@ -277,11 +277,13 @@ Level         Chains   Flops a chain       Path
 ============  =======  ==================  ====================================
 ``enc_part``  0 to 7   1,073 or 1,074      stitched by location in the
                                            partition, 8,588 flops
-``enc_top``   0 to 7   8,584 or 8,592      partition chain k of ``u_part0``,
-                                           ``u_part1``, ``u_part2``,
-                                           ``u_part3``, ``u_part7``,
-                                           ``u_part6``, ``u_part5`` and
-                                           ``u_part4`` in turn
+``enc_top``   0 to 7   8,584 or 8,592      from ``scan_in[7:0]``, partition
+                                           chain k of ``u_part3``,
+                                           ``u_part2``, ``u_part1``,
+                                           ``u_part0``, ``u_part4``,
+                                           ``u_part5``, ``u_part6`` and
+                                           ``u_part7`` in turn, to
+                                           ``scan_out[7:0]``
 ``enc_top``   8 to 15  1,126 or 1,127      the top's own 9,010 flops, stitched
                                            by location
 ============  =======  ==================  ====================================

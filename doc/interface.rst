@@ -71,18 +71,20 @@ stable 10 ns before the next rising edge, where the host samples it. ``tdo``
 has no output enable. ``scan_en`` and ``test_mode`` change only while
 ``clk`` is stopped, so they are not timed as signals.
 
-Scan chains 0 to 7 pass through the partitions in the order ``u_part0``,
-``u_part1``, ``u_part2``, ``u_part3``, ``u_part7``, ``u_part6``,
-``u_part5``, ``u_part4``. Chains 8 to 15 hold the top's own flops and are
-stitched by the layout flow. The TAP is not on any chain.
+Scan chains 0 to 7 run from ``scan_in[7:0]`` through the partitions in the
+order ``u_part3``, ``u_part2``, ``u_part1``, ``u_part0``, ``u_part4``,
+``u_part5``, ``u_part6`` and ``u_part7``, whose chains drive
+``scan_out[7:0]``. Chains 8 to 15 hold the top's own flops and are stitched
+by the layout flow. The TAP is not on any chain.
 
 Partition ports
 ===============
 
 Every partition port is synchronous to ``clk``, and ``rst_n`` at the
 partition is a synchronous active-low reset from the top's reset pipeline.
-Every budget is 272 ps (40% of the clk period), for inputs and outputs alike,
-so that the top's register beside each partition port has the remaining 60%.
+Inputs have a budget of 136 ps (20% of the clk period) outside the
+partition and outputs 272 ps (40%), so the top takes 20% at the partition's
+inputs and 40% at its outputs.
 Scan ports are timed against ``scan_clk`` in mode shift with 2 ns budgets.
 
 ====================  ===  =====  ===========  ===================================================
@@ -271,11 +273,11 @@ a count of the configuration beats to targets 0 to 2 that it has accepted on
 * The first beat to targets 0 to 2 after a commit clears the bit, and every
   such beat adds 1 to the count.
 * A commit whose bits 15:0 equal the count sets the bit. A commit that does
-  not match leaves the bit at 0 and sets ``status_discard``. Either way the
+  not match clears the bit and sets ``status_discard``. Either way the
   commit zeroes the count.
 
-A codeword whose first beat arrives while the bit is 0 is accepted at the
-normal rate, dropped through ``in_last`` and never sent, and
+A codeword whose first beat arrives while the bit is 0 is accepted at one
+beat a cycle, dropped through ``in_last`` and never sent, and
 ``status_discard`` is set. Note that a commit with bits 15:0 equal to 0
 validates the tables without any write, so after ``rst_n`` or a March you must
 load all three tables before you commit. The count is 16 bits wide, so you
@@ -293,10 +295,11 @@ section Code.
 
 A partition sends its codewords whole and in the order in which their first
 beats were accepted, on channel 2p when the codeword's channel bit is 0 and on
-channel 2p+1 when it is 1. Each partition has one output path, so while the
-channel that the current beat addresses holds ready low, the partition's
-whole output stalls and its other channel receives nothing. Codewords are
-never interleaved on a channel.
+channel 2p+1 when it is 1. Codewords are never interleaved on a channel.
+Each channel has a two-beat register slice at its port. The partition's
+output stalls while the slice that the current codeword addresses is full,
+and the first beat of a codeword, or a beat after an idle cycle, waits until
+neither slice is full.
 
 With no stall, a partition sends one codeword every 288 cycles. Parity
 latency is counted at the partition's ports, from the cycle in which the last
@@ -320,8 +323,9 @@ BIST command bus
 The top's BIST sequencer drives every partition's ``bist_`` inputs. The
 sequence at one partition is:
 
-#. The sequencer raises ``bist_request``. The partition stops starting new
-   codewords. A codeword that is already partly accepted finishes its intake.
+#. The sequencer raises ``bist_request``. From the first edge at which
+   ``bist_request`` is 1 the partition starts no new codeword. A codeword
+   that is already partly accepted finishes its intake.
 #. When no context is busy, the payload buffer is empty, the output is idle
    and no configuration beat is pending, the partition raises
    ``bist_granted``. From then the collar drives every SRAM.
@@ -334,7 +338,9 @@ sequence at one partition is:
    and compared if it is a read, the partition raises ``bist_done``.
 #. The sequencer lowers ``bist_request``. The partition lowers
    ``bist_granted`` and ``bist_done`` and gives the SRAMs back to the
-   function, with configuration-valid at 0.
+   function, with configuration-valid at 0. ``in_`` can take a beat from the
+   first edge at which ``bist_request`` is 0, and ``cfg_`` only after
+   ``bist_granted`` has fallen.
 
 An SRAM with fewer words than the command's address ignores the command, so
 the 64-word gap SRAMs take addresses 0 to 63, the 128-word column table 0 to
@@ -392,12 +398,12 @@ Bits     Value
 BIST_CONTROL
 ------------
 
-=====  ===============  =================================================
+=====  ===============  ==========================================================================
 Bit    Name             Function
-=====  ===============  =================================================
-0      bist request     1 asks for one March, cleared by the TAP once served
+=====  ===============  ==========================================================================
+0      bist request     1 asks for one March, cleared by the TAP once served or withdrawn by ``rst_n``
 1      gap stress       1 keeps every partition's gap SRAMs read every cycle
-=====  ===============  =================================================
+=====  ===============  ==========================================================================
 
 Capture-DR loads the current values of both bits and Update-DR writes both,
 so write back the bit that you do not mean to change. ``trst_n`` clears both
@@ -410,7 +416,8 @@ and the TCK side then clears bit 0. The clk side lowers served when it sees
 the request at 0 again. Write bit 0 to 1 only while STATUS shows served at
 0, because a write that meets the clearing of an earlier request is lost. A
 request written while a March runs is held, and it starts exactly one further
-March when the running one has finished.
+March when the running one has finished. Writing bit 0 to 0, or ``trst_n``,
+before it starts withdraws it.
 
 The gap-stress bit reaches every partition's ``gap_stress`` through a
 synchronizer and pipeline registers, a few clk cycles after Update-DR.
@@ -434,7 +441,8 @@ Bits     Content
 35:28    ``status_config_valid`` of partitions 0 to 7
 =======  =========================================================
 
-Running is 1 from the start of a March until done rises. Done rises only
+Running rises when the request is served, before the drain, and stays 1
+until done rises. Done rises only
 after every partition has raised ``bist_done``, and stays at 1 until the next
 March starts or ``rst_n``. Fail is the OR of the partitions' ``bist_fail``,
 taken with done. Because the bits cross separately, one capture taken while
@@ -542,11 +550,12 @@ whatever ``tck`` does.
 ``rst_n`` alone empties every stream, partition and channel slice and drops
 the codewords in flight, clears configuration-valid, the frame-error and
 discard bits and the BIST status, and aborts a running March. It does not
-touch the TAP. The SRAMs keep their contents. A BIST request that has not
-been served when ``rst_n`` falls starts no March, because the clk side takes
-the synchronized level as its copy without starting. Read BIST_CONTROL
-afterwards, and if bit 0 is still 1, write it to 0 before you request
-again.
+touch the TAP. The SRAMs keep their contents. ``rst_n`` withdraws a BIST
+request that has not been served, one written while ``rst_n`` is low
+included. In reset the clk side raises served without starting a March, so
+the TAP clears bit 0. A request written in the 16 clk cycles after ``rst_n``
+rises is either withdrawn or served. Request again once STATUS shows served
+at 0.
 
 ``trst_n`` alone resets the TAP controller, selects IDCODE and clears
 BIST_CONTROL, which withdraws a request that has not been served and turns
@@ -633,8 +642,10 @@ resource, and what you will observe.
        after its beat 287 leaves, so every beat of a codeword, parity included,
        goes to the codeword's own channel.
    * - two channels of one partition
-     - Head of line. The partition's output stalls while the addressed channel
-       is not ready, and its other channel waits too.
+     - Each channel has a two-beat register slice at its port. The partition's
+       output stalls while the slice that the current codeword addresses is
+       full, and the first beat of a codeword, or a beat after an idle cycle,
+       waits until neither slice is full.
    * - configuration and codeword frames on one stream
      - Frames on one stream take effect in stream order. A codeword after a
        table write is dropped unless a matching commit comes between them.
@@ -647,7 +658,8 @@ resource, and what you will observe.
        done 0 until the last compare of every partition. The order of bits
        changing in one capture is free (see STATUS).
    * - BIST request, ``rst_n``, ``trst_n``
-     - See Resets. A request is served at most once and never by a reset alone.
+     - See Resets. A request starts at most one March, and a reset never
+       starts one.
    * - frame-error clear and a new error on one stream (release 1.1)
      - An error in a frame accepted after the host reads pending at 0 is
        kept. For a frame accepted before that read, the Update-DR's own

@@ -373,9 +373,11 @@ Output steering and read-return pipe
 ------------------------------------
 
 The steering unit of partition p sends each beat to channel 2p or 2p+1 by its
-tag. The partition has one output, so a channel that holds ready low stalls
-the partition's other channel too. The steering unit lies in the edge strip
-beside its partition, and its slices sit at the die edge beside the channel
+tag. Each channel has a two-beat register slice at its port. The
+partition's output stalls while the slice that the current codeword
+addresses is full, and the first beat of a codeword, or a beat after an idle
+cycle, waits until neither slice is full. The steering unit lies in the edge
+strip beside its partition, and its slices sit at the die edge beside the channel
 pins.
 
 The read-return pipe has exactly three register stages, at the west edge, at
@@ -396,11 +398,13 @@ BIST_CONTROL bit 0 requests a March and bit 1 sets the gap-read stress.
 The request crosses to clk as a level through a two-flop synchronizer. The clk
 side starts a March only on a change from 0 to 1 of its synchronized copy,
 and after ``rst_n`` alone it takes the current level as its copy without
-starting. When it starts it raises served, a level that crosses back to
-``tck``. The TCK side then clears the request, and the clk side lowers served
-when the request has gone. A ``trst_n`` can therefore only withdraw a
-request, never make one. Running, done, fail and served cross back to
-``tck`` as levels through two-flop synchronizers.
+starting and raises served, so the TCK side withdraws the request. A request
+that rises while a March runs is held until that March ends, and is dropped
+if its level falls first. When a March starts the clk side raises served, a
+level that crosses back to ``tck``. The TCK side then clears the request, and
+the clk side lowers served when the request has gone. A ``trst_n`` can
+therefore only withdraw a request, never make one. Running, done, fail and
+served cross back to ``tck`` as levels through two-flop synchronizers.
 
 The sequencer raises ``bist_request`` to every partition and waits for all
 eight ``bist_granted``. It then issues March C- over addresses 0 to 255 on a
@@ -415,7 +419,7 @@ does after the compare of the last command has returned, so no fail can
 arrive after done. Fail is the OR of the partitions' fail bits. The sequencer
 then drops ``bist_request``. A March started while traffic runs waits for
 every partition to drain, and a partition stalled by its channels delays the
-start.
+first command.
 
 Resets
 ======
@@ -445,8 +449,9 @@ Case                     Effect
                          header. Configuration-valid, the frame-error and
                          discard bits and the BIST status clear, and a running
                          March stops. The SRAMs keep their contents. The TAP
-                         and BIST_CONTROL keep their state, and a request that
-                         was not yet served starts nothing.
+                         and the gap-stress bit keep their state, and a
+                         request that was not yet served is withdrawn and
+                         starts nothing.
 ``trst_n`` alone         The TAP returns to Test-Logic-Reset with IDCODE
                          selected. BIST_CONTROL clears, which withdraws an
                          unserved request and turns the gap stress off. A
@@ -540,10 +545,9 @@ of the tck period) into the TAP registers. No clock group is declared between
 the clocks, because a group would leave these paths unbounded.
 
 The top's ingest and channel ports are budgeted in modes func and bist from
-the mean clock arrival at the port registers. The partition's inputs have 136 ps
-(20% of the period) outside the partition and its outputs 272 ps (40%),
-because every input is driven by a top register beside the pin while every
-output feeds top logic ahead of its register. In modes func and bist the scan
+the mean clock arrival at the port registers. The partition's input and
+output budgets differ, because every input is driven by a top register beside
+the pin while every output feeds top logic ahead of its register. In modes func and bist the scan
 paths carry no function, because scan_en is held at 0, so the scan ports,
 the partitions' scan pins and the scan inputs of the flops are timed in mode
 shift only. The budgets are listed with the ports in the
