@@ -250,19 +250,27 @@ own-checks: final
 	$(MAKE) kill-mutants equivalence-fold
 
 # The folded RTL against release 1.1, which is release 1.0's RTL with the
-# frame-error clear patch of commit d62aea9 applied: the text of every RTL
-# file, then the top's synthesized netlist against release 1.1's RTL
+# frame-error clear patch of commit d62aea9 applied, plus the RTL repairs made
+# since then, each taken from its own commit: the text of every RTL file, then
+# the top's synthesized netlist against that RTL
 RELEASE_1_1 := d62aea9
 RELEASE_1_1_RTL := build/equivalence/release_1_1
+# BIST request held behind a running March withdrawn by its level
+RTL_REPAIRS := f0d9a76
 
 equivalence-fold: $(TOP)/1_synth.v
 	rm -rf $(RELEASE_1_1_RTL)
 	mkdir -p $(RELEASE_1_1_RTL)
 	git archive $(RELEASE_1_1) rtl designs eco/frame_clear/rtl.patch | tar -x -C $(RELEASE_1_1_RTL)
 	patch -d $(RELEASE_1_1_RTL) -p1 --quiet --no-backup-if-mismatch < $(RELEASE_1_1_RTL)/eco/frame_clear/rtl.patch
+	for commit in $(RTL_REPAIRS); do \
+	  git diff $$commit^ $$commit -- rtl > $(RELEASE_1_1_RTL)/repair_$$commit.patch && \
+	  test -s $(RELEASE_1_1_RTL)/repair_$$commit.patch && \
+	  patch -d $(RELEASE_1_1_RTL) -p1 --quiet --no-backup-if-mismatch < $(RELEASE_1_1_RTL)/repair_$$commit.patch || exit 1; \
+	done
 	diff -r -q $(RELEASE_1_1_RTL)/rtl rtl
 	diff -q $(RELEASE_1_1_RTL)/designs/enc_top.json designs/enc_top.json
-	@echo "equivalence-fold: rtl/ and the top's design description equal release 1.1's patched copies"
+	@echo "equivalence-fold: rtl/ and the top's design description equal release 1.1's patched copies with the repairs $(RTL_REPAIRS)"
 	$(EQUIVALENCE_RELEASE_1_1)
 
 signoff: handoff
