@@ -76,8 +76,10 @@ their ``test`` plusarg.
      - serious
      - The clk side starts only on a new request and takes the current level
        as its copy after ``rst_n``. Status crosses as levels with served.
-       A running March finishes after ``trst_n``.
-     - test=reset_tap
+       A running March finishes after ``trst_n``, and a request held behind
+       it follows its level, so ``trst_n`` withdraws it.
+     - test=reset_tap, with a held request withdrawn by ``trst_n`` and by a
+       write of 0
    * - 7
      - A registered ready stayed high after ``rst_n`` fell, and stages with
        shorter reset pipelines raised ready early on release, so ports
