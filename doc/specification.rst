@@ -970,7 +970,9 @@ reset_tap          ``trst_n`` alone after zero, one and two requests, each
                    reset alone in each phase of a start and a status transfer,
                    both at their minimum lengths alone and together. From
                    release 1.1 also ``trst_n`` in each phase of a clear,
-                   with the whole mask or none cleared over six masks
+                   with the whole mask or none cleared over six masks, and
+                   a request held behind a March withdrawn by ``trst_n``
+                   and by a write of 0
 bist               a passing March, IDCODE and BYPASS, codewords before and
                    after the tables are reloaded
 bist_fault         a fault at address 255, fail reported and done only after
