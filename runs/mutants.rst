@@ -471,3 +471,29 @@ Open
 * The top's gate-level check has not been run with the patched SRAM model.
 * The specification does not yet state the order of reads and writes that
   the SRAM model checks.
+
+Release 1.2
+-----------
+
+The fold and the BIST request repair (commit f0d9a76) changed the top's RTL,
+so the top's check draws a different set of mutants. Its run on the RTL
+and bench of commit f0d9a76 (``signoff run signoff/enc_top.toml --only mutants -j 4``, 1,349 s)
+passed with 27 of 30 and 18 of 20 caught, one of each draw proved
+equivalent by the check. Every survivor is a mutation that the tables
+above already settle, under a new number:
+
+=========  =========================================  ==========================
+Survivor   Mutation                                   Settled above as
+=========  =========================================  ==========================
+7          ``u_part5.u_tag_queue.empty`` held at 1    7
+           outside reset
+24         stream 7's port reset synchronizer,        22, ``port_ready_release``
+           first stage stuck at 1
+27         ``u_part7`` context 0 clock gate,          26, ``gate_shift_part_tb``
+           ``test_mode`` stuck at 0
+90         ``u_part3.u_tag_queue.full`` stuck at 0    90
+109        ``u_part3.u_intake`` next context value    108, ``intake_start_pair``
+           inverted
+=========  =========================================  ==========================
+
+No survivor lies in the BIST sequencer.
