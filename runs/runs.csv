@@ -39,3 +39,5 @@ date,commit,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,re
 2026-12-27,f715f59,enc_part,trials 3 and 4 (chain order and propagated tree),final,34.2,0,11.7 FF,0,,,50207,runs/enc_part/power_levers.rst
 2026-12-27,0215c6d,enc_part,trial 5 (slower leaves on the propagated tree),final,37.9,0,13.8 FF,0,,,50193,runs/enc_part/power_levers.rst
 2026-12-27,931e9a9,enc_top,top power levers (no setup repair on global routes and threshold recovery),final,16.2,0,11.3,0,,,45520,runs/enc_top/power_levers.rst
+2026-12-28,0571c87,enc_part,make signoff of the BIST request repair,final,37.9,0,9.1,0,0,7605,52461,runs/signoff_release_1_2_bist.rst
+2026-12-28,0571c87,enc_top,make signoff of the BIST request repair,final,3.2,0,9.5,0,27549 (M4.W.3),6558,47454,runs/signoff_release_1_2_bist.rst

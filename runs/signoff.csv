@@ -19,16 +19,16 @@ enc_top,bench_cycles_per_codeword,288
 enc_top,bench_parity_latency,92
 enc_top,bench_virus_end_ns,2138
 enc_top,bench_virus_start_ns,1357
-enc_top,cell_area_um2,6907.83
+enc_top,cell_area_um2,6558.36
 enc_top,core_area_um2,276305
 enc_top,die_area_um2,279019
 enc_top,excepted_endpoints,19570
 enc_top,exceptions,24
-enc_top,hold_slack_ns,0.011054
+enc_top,hold_slack_ns,0.009471
 enc_top,max_delays_ns,6.04
 enc_top,period_ns,0.68
-enc_top,power_mw,593.179
-enc_top,setup_slack_ns,0.025227
-enc_top,synth_cells,30539
+enc_top,power_mw,581.326
+enc_top,setup_slack_ns,0.003231
+enc_top,synth_cells,31534
 enc_top,timed_endpoints,45256
-enc_top,wire_length_um,852880
+enc_top,wire_length_um,858737
