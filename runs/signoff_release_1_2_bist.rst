@@ -144,3 +144,57 @@ FRAME_CLEAR from the TAP             pass on the top's routed netlist
 mutant kills                         14, 26 and 1.1-24 killed
 fold equivalence                     pass, 33 s
 ===================================  =================================
+
+Checks after the sign-off
+-------------------------
+
+``make signoff`` then ran the checks after the top's run and stopped at the
+hand-off timing check, which failed. It exited with status 2 at 07:28 UTC.
+
+================================  ==========================================
+Check                             Result
+================================  ==========================================
+IR maps of both levels            written, hot spots named
+``make virus-activity``           both levels pass: every gap SRAM read in
+                                  every cycle, tree registers at least
+                                  0.340 toggles a cycle (0.515 on average),
+                                  read-return bits at least 0.9996, ingest
+                                  bits 0.9952 to 0.9962 per beat
+landing-load drop                 pass, 7.58 mV on VDD and 6.08 mV on VSS
+                                  (fold: 7.11 and 6.19 mV)
+hand-off timing                   FAIL, two of eight sessions differ by more
+                                  than 13.6 ps (below)
+SRAM rule markers                 not run by ``make signoff``, which stopped
+                                  at the hand-off timing; ``make
+                                  check-sram-markers`` on the same build
+                                  afterwards: pass, 27,549 of 27,549 on the
+                                  supply bars of 48 SRAMs, 0 elsewhere
+================================  ==========================================
+
+The hand-off timing check times the hand-off netlist, SPEF, Liberty and SDC
+in one session a mode and corner, and compares each with the sign-off's
+slack::
+
+    HANDOFF func SS setup: 18.4 ps, sign-off 3.2 ps, difference 15.1 ps, tolerance 13.6: DIFFERS
+    HANDOFF shift SS setup: 162.1 ps, sign-off 182.3 ps, difference 20.2 ps, tolerance 13.6: DIFFERS
+    HANDOFF bist SS setup: 18.4 ps, sign-off 3.2 ps, difference 15.1 ps, tolerance 13.6: DIFFERS
+
+Every hold figure and every TT and FF figure is within 4.9 ps. The netlist
+is the same as the sign-off's (the instances and masters on the path
+agree). In mode shift the worst path is ``rst_n`` into a channel port's
+reset synchronizer (``max_delay`` 1.36 ns), where the hand-off session's
+arrival runs about 24 ps later than the sign-off's, stage by stage. In func
+SS the hand-off session's worst path is ``rr_in_data`` into the read-return
+west stage (18.4 ps), so it times the west-to-middle stage, the sign-off's
+worst at 3.2 ps, as better than 18.4 ps. Both are long wires, where the
+hand-off SPEF and the sign-off's own extraction can part, and the fold's
+build agreed within 9.6 ps. The cause was not found in this session. The
+miss is listed in ``signoff/pending`` under ``handoff_timing``.
+
+CI
+--
+
+CI of commit 0054f93 (``make ci`` by ``.ci/run`` from a clean clone with an
+empty HOME) passed in 2,298 s (38.3 minutes), above the 30-minute aim,
+while the partition's whole run shared the machine. The commits after it
+change records, documents and the pending list only.
