@@ -182,8 +182,11 @@ slack::
 Every hold figure and every TT and FF figure is within 4.9 ps. The netlist
 is the same as the sign-off's (the instances and masters on the path
 agree). In mode shift the worst path is ``rst_n`` into a channel port's
-reset synchronizer (``max_delay`` 1.36 ns), where the hand-off session's
-arrival runs about 24 ps later than the sign-off's, stage by stage. In func
+reset synchronizer (``max_delay`` 1.36 ns), 34 buffers long, where the
+hand-off session's arrival runs 24.9 ps later than the sign-off's. The
+first eight buffers agree within 1.1 ps, and the gap then grows by about
+1 ps a buffer along the long middle of the path, which points at the
+parasitics of the long wires rather than at the cells. In func
 SS the hand-off session's worst path is ``rr_in_data`` into the read-return
 west stage (18.4 ps), so it times the west-to-middle stage, the sign-off's
 worst at 3.2 ps, as better than 18.4 ps. Both are long wires, where the
