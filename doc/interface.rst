@@ -296,10 +296,10 @@ section Code.
 A partition sends its codewords whole and in the order in which their first
 beats were accepted, on channel 2p when the codeword's channel bit is 0 and on
 channel 2p+1 when it is 1. Codewords are never interleaved on a channel.
-Each channel has a two-beat register slice at its port. The partition's
-output stalls while the slice that the current codeword addresses is full,
-and the first beat of a codeword, or a beat after an idle cycle, waits until
-neither slice is full.
+Each channel has a two-beat register slice at its port. The partition's output
+stalls while the slice that the current beat addresses is full, and in the
+first cycle in which it offers the first beat of a codeword, or a beat after
+an idle cycle, also while the other slice is full.
 
 With no stall, a partition sends one codeword every 288 cycles. Parity
 latency is counted at the partition's ports, from the cycle in which the last
@@ -643,9 +643,9 @@ resource, and what you will observe.
        goes to the codeword's own channel.
    * - two channels of one partition
      - Each channel has a two-beat register slice at its port. The partition's
-       output stalls while the slice that the current codeword addresses is
-       full, and the first beat of a codeword, or a beat after an idle cycle,
-       waits until neither slice is full.
+       output stalls while the slice that the current beat addresses is full,
+       and in the first cycle in which it offers the first beat of a codeword,
+       or a beat after an idle cycle, also while the other slice is full.
    * - configuration and codeword frames on one stream
      - Frames on one stream take effect in stream order. A codeword after a
        table write is dropped unless a matching commit comes between them.

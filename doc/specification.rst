@@ -373,12 +373,12 @@ Output steering and read-return pipe
 ------------------------------------
 
 The steering unit of partition p sends each beat to channel 2p or 2p+1 by its
-tag. Each channel has a two-beat register slice at its port. The
-partition's output stalls while the slice that the current codeword
-addresses is full, and the first beat of a codeword, or a beat after an idle
-cycle, waits until neither slice is full. The steering unit lies in the edge
-strip beside its partition, and its slices sit at the die edge beside the channel
-pins.
+tag. Each channel has a two-beat register slice at its port. The partition's
+output stalls while the slice that the current beat addresses is full, and in
+the first cycle in which it offers the first beat of a codeword, or a beat
+after an idle cycle, also while the other slice is full. The steering unit
+lies in the edge strip beside its partition, and its slices sit at the die
+edge beside the channel pins.
 
 The read-return pipe has exactly three register stages, at the west edge, at
 the middle of the spine and at the east edge. The stages are about 475 um
