@@ -223,7 +223,7 @@ early: $(PART)/placed.odb $(TOP)/placed.odb $(SRAM_VIEWS)
 # function check and the layout run beside it.
 ci:
 	$(MAKE) model-test
-	$(MAKE) -j6 -Orecurse bench-part bench-top mutants-part mutants-top final prove-mutants
+	$(MAKE) -j7 -Orecurse bench-part bench-top mutants-part mutants-top final prove-mutants kill-mutants
 	$(MAKE) check-floorplan check-flow early equivalence
 
 # Whole sign-off of every level from a clean checkout, then the project's own

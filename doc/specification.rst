@@ -983,6 +983,13 @@ bist_traffic       a March requested in mid-traffic, drain and no corrupted
 random             random frames, stalls and channels from a seed
 =================  ============================================================
 
+A separate bench checks that the March finds more than a stuck bit. It runs
+two Marches from the TAP, the second with a coupling fault in partition 0's
+even payload SRAM: a write of 0 over a 1 in word 0 sets bit 0 of word 255.
+Of the six elements only the last, up(r0), reads that bit after it is set,
+so the second March must end with fail and with partition 0's fail bit
+alone.
+
 The layout and sign-off checks cover the rest:
 
 * the floorplan-stage IR estimate of each level, and the ir check of each

@@ -497,3 +497,51 @@ Survivor   Mutation                                   Settled above as
 =========  =========================================  ==========================
 
 No survivor lies in the BIST sequencer.
+
+March end
+~~~~~~~~~
+
+The mutation ``march_end = element_end & (element == 3'd4)`` in
+``enc_bist_sequencer`` ends every March after down(r1,w0), so the last
+element, up(r0), is never issued. No check in CI killed it, because no run
+had a fault that only the last element finds. The bench's memory fault
+(``bist_fault``) flips bit 0 of every read of word 255, which the first
+read of up(r0,w1) already finds.
+
+March C- ends with up(r0) to find coupling faults of one kind: a write of 0
+over a 1 at a lower address that sets a bit at a higher one. up(r1,w0)
+writes the aggressor when the victim still holds 1, and down(r1,w0) writes
+it after the victim has been written to 0, so only up(r0) reads the set
+bit. ``tests/bist_march_top_tb.sv`` drives ``enc_top`` from its ports and
+requests two Marches through the TAP. The first runs without a fault and
+must end with done and no fail. The second runs with such a coupling fault
+between words 0 and 255 of partition 0's even payload SRAM, and must end
+with done, fail, and only partition 0's fail bit set in STATUS. The fault
+is kept as a flag beside the SRAM model's word and shown through the
+model's read fault, so only the model writes its memory. The case is
+``march-end`` in ``make kill-mutants``, with the mutation in
+``tests/cases/mutant_top_march_end.patch``. With the mutant the second
+March reads::
+
+    BIST_MARCH march 2 result at 10780.0 ns: running 0 done 1 fail 0 partitions 00000000
+    ERROR march 2: running 0 done 1 fail 0 partitions 00000000, expected done with fail 1 partitions 00000001
+
+The original passes, with the coupling set once (in down(r1,w0)) and the
+fail raised by the read of word 255 in up(r0). Both runs take about two
+seconds in the simulator. ``make ci`` now runs ``make kill-mutants`` beside
+the sign-off's checks, so the kills of every case above, this one
+included, run on every landing.
+
+==========  ============================  ========  ========
+Mutant      Bench                         Original  Mutant
+==========  ============================  ========  ========
+14          ``enc_top_tb``, all 12 runs   12 pass   12 fail
+26          ``gate_shift_part_tb``        pass      fail
+1.1-24      ``frame_clear_handshake_tb``  pass      fail
+march-end   ``bist_march_top_tb``         pass      fail
+==========  ============================  ========  ========
+
+The bench in ``tb/`` is the locked bench of the specification, so the test
+is a bench of the project's own, and the sign-off's mutant check, which
+runs only that bench, would still count this mutant as a survivor if it
+drew it.

@@ -28,6 +28,9 @@ CASES = {
     "1.1-24": {"patch": "tests/cases/mutant_eco_24.patch", "level": "enc_top",
                "bench": "tests/frame_clear_handshake_tb.sv", "top": "frame_clear_handshake_tb",
                "pass": "FRAME_CLEAR_HANDSHAKE PASS", "fail": "FRAME_CLEAR_HANDSHAKE FAIL"},
+    "march-end": {"patch": "tests/cases/mutant_top_march_end.patch", "level": "enc_top",
+                  "bench": "tests/bist_march_top_tb.sv", "top": "bist_march_top_tb",
+                  "pass": "BIST_MARCH PASS", "fail": "BIST_MARCH FAIL"},
 }
 
 ERROR_LINE = re.compile(r"^(ERROR|%Error)\b|Assertion failed")
